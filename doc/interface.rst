@@ -1,0 +1,649 @@
+.. ===========================================================================
+.. interface.rst    ports, registers and behaviour of Ixworth-SEQ
+.. ===========================================================================
+
+=====================================
+Ixworth-SEQ interface specification
+=====================================
+
+1 Overview
+==========
+
+Ixworth-SEQ is a test pattern sequencer for a pin-electronics card. Four
+identical groups each run a vector program from their own 2048-line vector
+memory and produce 2-bit drive codes for four tester channels, one vector per
+core clock cycle. Each group compares the levels that the pin electronics
+return with the expected levels of the same vector, counts fails and writes
+one record per failing vector into its 512-record fail log. Match-wait lines
+let the groups wait for a level and branch together. A serial peripheral
+interface (SPI) loads programs and registers and reads results. A memory
+built-in self test (BIST) checks all eight memories.
+
+This document specifies what is seen at the pins and in the registers. All
+cycle numbers count rising edges of the core clock ``clk``. ``D`` stands for
+the sizing parameter ``REALIGN_DEPTH`` (16 in this design).
+
+2 Pins
+======
+
+2.1 Signal pins
+---------------
+
+The 63 signal pins are listed in the following table. Channel ``c`` of group
+``g`` drives ``drive_g<g>[2c+1:2c]`` and returns on ``sample_g<g>[c]``.
+
++---------------------+------+-----+---------------------------------------------+
+| Pin                 | Bits | Dir | Function                                    |
++=====================+======+=====+=============================================+
+| clk                 | 1    | in  | core clock, 87.5 MHz                        |
++---------------------+------+-----+---------------------------------------------+
+| rst_n               | 1    | in  | chip reset, low active, asynchronous        |
++---------------------+------+-----+---------------------------------------------+
+| drive_g0..drive_g3  | 8    | out | drive codes, SDR against fclk_w or fclk_e   |
++---------------------+------+-----+---------------------------------------------+
+| fclk_w, fclk_e      | 1    | out | forwarded clock, west (g0, g1), east (g2,   |
+|                     |      |     | g3)                                         |
++---------------------+------+-----+---------------------------------------------+
+| sample_g0..sample_g3| 4    | in  | returned levels, against rclk_w or rclk_e   |
++---------------------+------+-----+---------------------------------------------+
+| rclk_w, rclk_e      | 1    | in  | returned clock, same rate as clk, any phase |
++---------------------+------+-----+---------------------------------------------+
+| spi_sck             | 1    | in  | SPI clock, at most 25 MHz, mode 0           |
++---------------------+------+-----+---------------------------------------------+
+| spi_cs_n            | 1    | in  | SPI chip select, low active                 |
++---------------------+------+-----+---------------------------------------------+
+| spi_mosi, spi_miso  | 1    | in, | SPI data                                    |
+|                     |      | out |                                             |
++---------------------+------+-----+---------------------------------------------+
+| start, halt         | 1    | in  | run triggers, asynchronous, rising edge     |
++---------------------+------+-----+---------------------------------------------+
+| fail                | 1    | out | any group has failed since its last start   |
++---------------------+------+-----+---------------------------------------------+
+| scan_en, test_mode  | 1    | in  | test controls, held low in functional use   |
++---------------------+------+-----+---------------------------------------------+
+
+2.2 Drive codes
+---------------
+
+Each channel's 2-bit drive code tells the pin electronics what to do in that
+cycle. The codes are listed in the following table.
+
++------+-----------------------------------------+
+| Code | Meaning                                 |
++======+=========================================+
+| 00   | drive low                               |
++------+-----------------------------------------+
+| 01   | drive high                              |
++------+-----------------------------------------+
+| 10   | driver off (receive, or idle)           |
++------+-----------------------------------------+
+| 11   | drive a high pulse that returns to zero |
++------+-----------------------------------------+
+
+A group that is not running outputs ``10`` on all its channels. The drive
+codes change on the rising edge of ``clk`` and leave the chip with the
+forwarded clock of their side, so the card samples them with ``fclk_w`` or
+``fclk_e``.
+
+2.3 Test pins
+-------------
+
+With ``test_mode`` high the chip is in scan test. Scan chain ``i`` (0 to 7)
+enters on ``sample_g<i/2>[i%2]`` and leaves on ``drive_g<i/2>[i%2]``;
+``scan_en`` high shifts. The returned clocks and ``spi_sck`` are then
+replaced by ``clk`` inside the chip. Capture is launch-on-capture: one
+``clk`` pulse with ``scan_en`` low (see *Functional and Structural Test
+Vectors*, section on scan-based vectors). Patterns must mask every capture
+into a register whose data comes from another functional clock domain,
+because those paths are timed in no mode. In functional use both pins are
+held low.
+
+3 Vector program
+================
+
+3.1 Vector line
+---------------
+
+A vector line is 64 bits wide: 56 data bits and 8 check bits. Its fields are
+listed in the following table.
+
++---------+------------+-----------------------------------------------+
+| Bits    | Field      | Meaning                                       |
++=========+============+===============================================+
+| 15:0    | pin codes  | 4 bits a channel, channel c at [4c+3:4c]      |
++---------+------------+-----------------------------------------------+
+| 19:16   | timeset    | index into the group's timeset table          |
++---------+------------+-----------------------------------------------+
+| 23:20   | opcode     | flow control, section 3.4                     |
++---------+------------+-----------------------------------------------+
+| 55:24   | operand    | opcode argument, operand bit k is line bit    |
+|         |            | 24+k                                          |
++---------+------------+-----------------------------------------------+
+| 63:56   | check bits | SEC-DED code, section 3.6                     |
++---------+------------+-----------------------------------------------+
+
+3.2 Pin codes and timesets
+--------------------------
+
+The pin code of a channel gives its drive code, whether its returned level is
+compared, and the expected level. The timeset table of each group has 16
+entries of 8 bits. Entry ``t`` holds a 2-bit format for each channel, channel
+``c`` at bits ``[2c+1:2c]``: 0 is NRZ, 1 is RZ, 2 is inverted NRZ and 3 is
+off. The pin codes are listed in the following table.
+
++------+------+------------+------------+------------+------------+---------+
+| Code | Name | NRZ        | RZ         | inverted   | off        | Compare |
++======+======+============+============+============+============+=========+
+| 0    | 0    | 00         | 00         | 01         | 10         | no      |
++------+------+------------+------------+------------+------------+---------+
+| 1    | 1    | 01         | 11         | 00         | 10         | no      |
++------+------+------------+------------+------------+------------+---------+
+| 2    | L    | 10         | 10         | 10         | 10         | expect 0|
++------+------+------------+------------+------------+------------+---------+
+| 3    | H    | 10         | 10         | 10         | 10         | expect 1|
++------+------+------------+------------+------------+------------+---------+
+| 4-15 | X    | 10         | 10         | 10         | 10         | no      |
++------+------+------------+------------+------------+------------+---------+
+
+A channel whose pin code is L or H is compared. It fails when its returned
+level differs from the expected level. A vector fails when one or more of its
+compared channels fail.
+
+3.3 Fetch and the delay slot
+----------------------------
+
+A group reads one line per cycle. The read takes two cycles from the address
+to the registered line, so the flow-control field of a line decides the
+address of the line after the next one. The line that follows a flow-control
+line in memory (its delay slot) is always executed. The next address is
+computed, in the cycle in which line ``n`` is decoded, from line ``n`` and
+from the address ``F`` of the line already being read (normally ``n+1``):
+
++--------+------+-------------------------------------------------------------+
+| Opcode | Name | Next address after F, and effect                            |
++========+======+=============================================================+
+| 0      | VEC  | F+1                                                         |
++--------+------+-------------------------------------------------------------+
+| 1      | RPT  | the line is output operand[15:0]+1 times, then F+1          |
++--------+------+-------------------------------------------------------------+
+| 2      | JMP  | operand[10:0]                                               |
++--------+------+-------------------------------------------------------------+
+| 3      | LBEG | F+1. Loads loop counter k=operand[31:30] with operand[15:0] |
+|        |      | and its start address with n+1                              |
++--------+------+-------------------------------------------------------------+
+| 4      | LEND | counter k=operand[31:30] not zero: decrement it, next is    |
+|        |      | its start address. Zero: F+1                                |
++--------+------+-------------------------------------------------------------+
+| 5      | CALL | operand[10:0]. The return address becomes F+1               |
++--------+------+-------------------------------------------------------------+
+| 6      | RET  | the return address                                          |
++--------+------+-------------------------------------------------------------+
+| 7      | MWAIT| match-wait, section 3.5. Match: operand[10:0]; timeout: F+1 |
++--------+------+-------------------------------------------------------------+
+| 8      | HALT | the line at F is output, then the group parks               |
++--------+------+-------------------------------------------------------------+
+| 9      | MARK | F+1, and starts the calibration count (section 5.3)         |
++--------+------+-------------------------------------------------------------+
+| 10-15  |      | illegal: the group parks with an error, section 3.7         |
++--------+------+-------------------------------------------------------------+
+
+Addresses wrap from 2047 to 0. The rules give these sequences:
+
+- A loop ``LBEG`` at line ``a`` with count ``c`` and ``LEND`` at line ``b``
+  runs lines ``a+1`` to ``b+1`` exactly ``c+1`` times, and then goes on at
+  ``b+2``. The body therefore has at least two lines. Loops nest through
+  their counter numbers (four counters). A count of 0 runs the body once.
+- A single vector is repeated with ``RPT``, not with a loop. A repeated
+  line makes no memory access (section 6.1).
+- ``CALL`` at line ``a`` with target ``t`` runs ``a+1``, then ``t`` onward;
+  ``RET`` at line ``r`` runs ``r+1`` and then returns to ``a+2``. There is
+  one return address: a second ``CALL`` before ``RET`` overwrites it and sets
+  the status bit ``call_nested``.
+
+A flow-control line placed in a delay slot is not an error. The next address
+is then computed by the same rule with ``F`` being the target of the earlier
+line. For example, ``JMP t`` at ``a`` with ``JMP u`` at ``a+1`` runs ``a``,
+``a+1``, ``t``, ``u``, ``u+1``. ``LBEG`` in a delay slot loads its start
+address with its own address plus one. A ``RPT`` line in a delay slot is
+repeated as usual. An ``MWAIT`` or ``HALT`` in a delay slot acts from the
+cycle in which it is decoded.
+
+3.4 Vector output
+-----------------
+
+Each executed line gives one vector: its drive codes appear in the group's
+output register one cycle after the line is decoded, and so on the pins after
+the next rising edge of ``clk`` plus the pad delay. A running group never
+leaves a gap: every cycle from its first vector to its last carries one
+vector, including taken jumps, loop ends, calls, returns and repeats.
+
+3.5 Match-wait
+--------------
+
+An ``MWAIT`` line is a vector like any other, but its compared channels give
+a match result instead of fails. Its operand is given in the following table.
+
++---------------+-------------------------------------------------------------+
+| Operand bits  | Meaning                                                     |
++===============+=============================================================+
+| 10:0          | target address on a match                                   |
++---------------+-------------------------------------------------------------+
+| 27:12         | timeout in cycles, 0 is no timeout                          |
++---------------+-------------------------------------------------------------+
+
+When an ``MWAIT`` line is decoded the group starts to wait. It outputs the
+line again every cycle and makes no memory access. Each such vector carries a
+match-wait flag and a match-eligible bit through the realignment delay. When
+its returned levels are compared, a vector with both bits set matches when
+every compared channel equals its expected level. A flagged vector is never
+counted as a fail, logged or counted in the vector count. Ordinary vectors
+that return while the group waits are compared and logged as usual.
+
+The sync unit decides, in every cycle, for each waiting group:
+
+- A group whose bit in ``CONTROL.sync_mask`` is set takes part in the
+  agreement. The taking-part groups branch together in the cycle in which
+  all of them wait and all of them report a match. They time out together in
+  the cycle in which all of them wait, one or more of them has reached its
+  timeout, and they do not all match. A match and a timeout in the same cycle
+  give a match.
+- A group whose bit is clear decides alone, on its own match and timeout.
+
+A group's timeout counts the cycles from the cycle in which it starts to
+wait. With a timeout of ``T`` and no match, the wait vector is output exactly
+``T + 2`` times, since the timeout passes through the same agreement stage as
+a match (table below). When the wait ends (match or timeout), the line after the ``MWAIT``
+line is output (the delay slot), followed by the target on a match or by the
+line after the delay slot on a timeout. A timeout also sets the sticky status
+bit ``wait_timeout``. When a wait ends, the match-eligible bit of every
+vector of that group still in flight is cleared, so that no result of one
+wait can end a later one. Groups that reach a match-wait at different times
+therefore wait for each other; an early group repeats its wait vector until
+the last one arrives and matches.
+
+The match-wait latency is counted from the core register that first holds a
+returned level (the sample register of section 5.2) to the output register
+that holds the target's drive codes. It is exactly 5 cycles, against a limit
+of 7, as listed in the following table.
+
++------+---------------------------------------------------------------+
+| Edge | Register                                                      |
++======+===============================================================+
+| 0    | matching level in the sample register                         |
++------+---------------------------------------------------------------+
+| 1    | group match                                                   |
++------+---------------------------------------------------------------+
+| 2    | agreement, broadcast to the waiting groups                    |
++------+---------------------------------------------------------------+
+| 3    | target address taken by the vector memory                     |
++------+---------------------------------------------------------------+
+| 4    | target line registered                                        |
++------+---------------------------------------------------------------+
+| 5    | target drive codes in the output register                     |
++------+---------------------------------------------------------------+
+
+Because a wait vector output at edge ``d`` is compared with the sample
+register at edge ``d + TAP`` (section 5.3), a testbench measures the latency
+at the pins as the edge of the target's drive codes minus ``d_m + TAP``, where
+``d_m`` is the output edge of the last group's first matching wait vector.
+
+3.6 SEC-DED code
+----------------
+
+The check bits are an extended Hamming code over the 56 data bits. Data bit
+``j`` (line bit ``j``) takes code position ``p(j)``, the ``(j+1)``-th number
+in 1, 2, 3, ... that is not a power of two (so ``p(0)=3``, ``p(1)=5``,
+``p(55)=63``). Check bit ``i`` (0 to 6, line bit ``56+i``) is the XOR of the
+data bits whose position has bit ``i`` set. Check bit 7 (line bit 63) is the
+XOR of the other 63 bits. On a read, the syndrome ``s`` is the XOR of the
+recomputed and stored check bits 0 to 6, and ``e`` the XOR of all 64 bits:
+
++----------------+-----------+-------------------------------------------------+
+| s              | e         | Action                                          |
++================+===========+=================================================+
+| 0              | 0         | no error                                        |
++----------------+-----------+-------------------------------------------------+
+| any            | 1         | single error: data bit with position s is       |
+|                |           | inverted (none if s is 0 or a power of two);    |
+|                |           | ``SEC_COUNT`` counts one                        |
++----------------+-----------+-------------------------------------------------+
+| not 0          | 0         | double error: the group parks with an error     |
++----------------+-----------+-------------------------------------------------+
+
+The code is applied to every line that a group decodes. A repeated or waiting
+line is counted once. ``VEC_WRITE`` computes the check bits; ``VEC_WRITE_RAW``
+stores all 64 bits as given, to insert errors.
+
+3.7 Error park
+--------------
+
+A double error or an illegal opcode in a decoded line parks the group with an
+error. That line is not output: the output register shows ``10`` from the
+cycle in which the line would have appeared, and the group drains
+(section 4.2). ``GSTATUS`` shows the cause. The next start clears it.
+
+4 Run control
+=============
+
+4.1 Start
+---------
+
+A start comes from a rising edge of the ``start`` pin or from ``COMMAND.start``.
+It starts every group whose bit in ``CONTROL.run_mask`` is set, at the
+address in its ``START_ADDR``, all in the same cycle. A start clears the
+group's vector count, fail counters, fail log count, ``SEC_COUNT``,
+``CAL_DELAY`` and sticky status bits. A group that is already running is not
+restarted.
+
+A start is held pending while any group is draining, while any memory access
+through SPI is in progress, or while any group is in a soft reset. No memory
+access is accepted while a start is pending. When nothing holds it, all the
+groups in the run mask start in the same cycle. A start during BIST is
+ignored. With the chip idle, the first vector of a start from the pin is in
+the output register 8 cycles after the edge at which the synchronizer first
+samples ``start`` high.
+
+4.2 Halt, park and drain
+------------------------
+
+A rising edge of the ``halt`` pin or ``COMMAND.halt`` stops every running
+group. With a pin halt first sampled high at edge ``e``, the vector in the
+output register at edge ``e+4`` is the last one, and the outputs show ``10``
+from edge ``e+5``. A ``HALT`` line stops its group after its delay slot. A
+halt and a start that reach the sync unit in the same cycle give a halt, and
+the start is dropped.
+
+After its last vector a group drains for ``D + 4`` cycles, until every vector
+in flight has been compared and logged. It is busy while it runs and while it
+drains, and parked after that. A parked group makes no memory access and its
+root clock gate is closed.
+
+4.3 Busy rule
+-------------
+
+Both memories of a group are single-port, so an SPI memory access or a write
+to a group register is refused with status ``BUSY`` while:
+
+- the group runs or drains, or is in a soft reset,
+- a start is pending,
+- a BIST request has been accepted, until the guard cycle after BIST ends.
+
+An accepted memory access opens the group's root gate for its duration. A
+start that arrives during it is pending until it completes (section 4.1).
+
+4.4 Fail pin
+------------
+
+``fail`` is high when any group has a nonzero fail count. It is registered on
+``clk`` and cleared by the start of the groups concerned. It is an
+asynchronous output.
+
+5 Compare
+=========
+
+5.1 Pipeline
+------------
+
+Each vector's expect, compare enable, valid, match-wait flag and
+match-eligible bits follow its drive codes through a realignment delay of
+``D`` stages. The compare takes them from the stage that the group's ``TAP``
+register selects.
+
+5.2 Sample path
+---------------
+
+The sampled levels of each side are captured on the returned clock's rising
+edge and written into a 16-entry FIFO in that clock's domain, which is read
+every ``clk`` cycle into each group's sample register. The FIFO of a side
+runs while its bit in ``CONTROL`` is set; it starts when the bit is set and
+never restarts on a start, park or halt of a group. Each group reads the FIFO
+at its own offset ``FIFO_OFFSET`` (3 to 13 entries, reset 8) behind the
+writer, applied when the side's FIFO starts. The sample register reads 0
+while its side is stopped or not yet started. The latency from the pins to
+the sample register is constant while the FIFO runs, whatever the phase of
+the returned clock.
+
+5.3 Tap and calibration
+-----------------------
+
+``TAP`` (1 to ``D``) is the number of cycles from the output register edge
+``d`` of a vector to the edge at which its returned levels are in the sample
+register. A ``MARK`` line starts the group's calibration count at its own
+output edge ``d``; the count stops at the first edge ``e`` at which the
+sample register holds 1 on channel 0, and ``CAL_DELAY`` then reads ``e - d``
+(at most 63).
+
+The calibration after reset is:
+
+1. Set the side enables with every ``FIFO_OFFSET`` at 8.
+2. In each group, run a program that drives channel 0 low for at least 24
+   cycles, then a ``MARK`` line that drives it high, then a ``HALT``. The
+   card returns the driven level. Read each group's ``CAL_DELAY``.
+3. Let ``M`` be the largest ``CAL_DELAY``. Clear the side enables, set each
+   group's ``FIFO_OFFSET`` to ``8 + M - CAL_DELAY`` (at most 13), and set
+   the side enables again.
+4. Set every ``TAP`` to ``M``.
+
+The levels that belong to one output cycle then reach every group's sample
+register in the same cycle, so agreements compare levels of one vector cycle.
+The FIFOs never restart afterwards, so the calibration holds.
+
+5.4 Fail count and log
+----------------------
+
+Every valid vector without the match-wait flag is compared and counted. The
+vector count (28 bits) is the number of such vectors since the start, and
+wraps to 0 after ``2^28`` vectors (about 3.07 s at 87.5 MHz). Each channel
+has a 16-bit fail counter that saturates at 65535. Each failing vector writes
+one record into the fail log, at the next free address from 0:
+
++--------+---------------------------------------------------+
+| Bits   | Field                                             |
++========+===================================================+
+| 31:4   | vector count of the failing vector (0 = first)    |
++--------+---------------------------------------------------+
+| 3:0    | fail bit of each channel, channel c at bit c      |
++--------+---------------------------------------------------+
+
+After 512 records the log is full: ``LOG_COUNT`` stays 512, the bit
+``log_overflow`` is set, and the counters go on.
+
+6 Memories and BIST
+===================
+
+6.1 Memory use
+--------------
+
+A running group reads its vector memory once for each new line. A repeated
+line and a waiting line make no access, and a parked group makes none to
+either memory. The fail log is written once for each failing vector.
+
+6.2 BIST
+--------
+
+``COMMAND.bist`` starts a March C- test (write 0 up; read 0 and write 1 up;
+read 1 and write 0 up; read 0 and write 1 down; read 1 and write 0 down;
+read 0 down) of all eight memories at once, on addresses 0 to
+``BIST_WORDS`` (at most 511 for the fail logs). It is accepted only when
+every group is parked, no start is pending and no access is in progress;
+otherwise the write is refused with ``BUSY``. While it runs, the start pin
+and ``COMMAND.start`` are ignored and memory accesses are refused. It ends
+with ``STATUS.bist_done`` set, each memory's result in ``BIST_RESULT``, and
+every tested word 0. Programs must be loaded again afterwards.
+
+7 SPI port
+==========
+
+7.1 Frame
+---------
+
+The port is an SPI slave in mode 0 (data sampled on the rising edge of
+``spi_sck`` and changed on the falling edge), most significant bit first. A
+frame is exactly 104 bits with ``spi_cs_n`` low, as listed in the following
+table. ``spi_cs_n`` must stay high for at least 100 ns between frames.
+
++---------+------------------------------+-------------------------------------+
+| Bits    | MOSI                         | MISO                                |
++=========+==============================+=====================================+
+| 0-7     | command                      | 0                                   |
++---------+------------------------------+-------------------------------------+
+| 8-23    | address                      | 0                                   |
++---------+------------------------------+-------------------------------------+
+| 24-31   | ignored                      | 0                                   |
++---------+------------------------------+-------------------------------------+
+| 32-39   | ignored                      | status byte                         |
++---------+------------------------------+-------------------------------------+
+| 40-103  | write data, 64 bits          | read data, 64 bits                  |
++---------+------------------------------+-------------------------------------+
+
+A frame that ``spi_cs_n`` ends early is ignored, and the next frame starts
+afresh at the next falling edge of ``spi_cs_n``. A write takes effect after
+its last bit. Its status is returned in the next complete frame.
+
+7.2 Commands
+------------
+
+The command byte selects the operation, as listed in the following table.
+Data fields are right-aligned in the 64 data bits.
+
++-----------+---------------+---------+-------------------------------------------+
+| Command   | Name          | Address | Data                                      |
++===========+===============+=========+===========================================+
+| 0x01      | REG_WRITE     | register| [31:0] written                            |
++-----------+---------------+---------+-------------------------------------------+
+| 0x02      | REG_READ      | register| [31:0] read                               |
++-----------+---------------+---------+-------------------------------------------+
+| 0x10+g    | VEC_WRITE     | line    | [55:0] written, check bits computed       |
++-----------+---------------+---------+-------------------------------------------+
+| 0x14+g    | VEC_WRITE_RAW | line    | [63:0] written as given                   |
++-----------+---------------+---------+-------------------------------------------+
+| 0x18+g    | VEC_READ      | line    | [63:0] read, check bits included          |
++-----------+---------------+---------+-------------------------------------------+
+| 0x1C+g    | LOG_READ      | record  | [31:0] read                               |
++-----------+---------------+---------+-------------------------------------------+
+
+7.3 Status byte
+---------------
+
+Bits 7:4 of the status byte give the outcome of the write in the previous
+complete frame (0 if that frame was not a write). Bits 3:0 give the outcome
+of this frame's read (0 for a write frame). The codes are listed in the
+following table.
+
++------+-----------+------------------------------------------------------------+
+| Code | Name      | Meaning                                                    |
++======+===========+============================================================+
+| 0    | NONE      | no operation to report                                     |
++------+-----------+------------------------------------------------------------+
+| 1    | OK        | done                                                       |
++------+-----------+------------------------------------------------------------+
+| 2    | BUSY      | refused by the busy rule, section 4.3                      |
++------+-----------+------------------------------------------------------------+
+| 3    | NOT_READY | the core logic was in reset; nothing was done              |
++------+-----------+------------------------------------------------------------+
+| 4    | BAD       | unknown command, or an address outside the range          |
++------+-----------+------------------------------------------------------------+
+
+Read data is 0 unless the read status is ``OK``.
+
+7.4 Registers
+-------------
+
+Registers are 32 bits wide, and unused bits read 0. Global registers are
+listed in the following table.
+
++--------+------------+------+-------------------------------------------------+
+| Address| Name       | Type | Bits                                            |
++========+============+======+=================================================+
+| 0x0000 | ID         | RO   | 0x49585351                                      |
++--------+------------+------+-------------------------------------------------+
+| 0x0001 | CONTROL    | RW   | [0] west FIFO enable, [1] east FIFO enable,     |
+|        |            |      | [7:4] run_mask, [11:8] sync_mask               |
++--------+------------+------+-------------------------------------------------+
+| 0x0002 | COMMAND    | WO   | [0] start, [1] halt, [2] bist, [7:4] soft reset |
+|        |            |      | of groups 0 to 3; reads 0                       |
++--------+------------+------+-------------------------------------------------+
+| 0x0003 | STATUS     | RO   | [3:0] running, [7:4] draining, [11:8] error,    |
+|        |            |      | [12] start pending, [13] bist running,          |
+|        |            |      | [14] bist_done, [15] bist fail, [16] fail pin,  |
+|        |            |      | [17] west FIFO running, [18] east FIFO running |
++--------+------------+------+-------------------------------------------------+
+| 0x0004 | BIST_RESULT| RO   | [3:0] vector memory fail of groups 0 to 3,      |
+|        |            |      | [7:4] fail-log memory fail                      |
++--------+------------+------+-------------------------------------------------+
+| 0x0005 | BIST_WORDS | RW   | [10:0] last address tested, reset 2047          |
++--------+------------+------+-------------------------------------------------+
+
+The group registers of group ``g`` start at ``0x0100 + 0x40*g`` and are
+listed in the following table. Writes to them follow the busy rule.
+
++--------+------------+------+-------------------------------------------------+
+| Offset | Name       | Type | Bits                                            |
++========+============+======+=================================================+
+| 0x00   | START_ADDR | RW   | [10:0], reset 0                                 |
++--------+------------+------+-------------------------------------------------+
+| 0x01   | TAP        | RW   | [4:0], 1 to D, reset 8                          |
++--------+------------+------+-------------------------------------------------+
+| 0x02   | FIFO_OFFSET| RW   | [3:0], 3 to 13, reset 8                         |
++--------+------------+------+-------------------------------------------------+
+| 0x03   | GSTATUS    | RO   | [1:0] state (0 parked, 1 running, 2 draining),  |
+|        |            |      | [2] waiting, [3] double error, [4] illegal      |
+|        |            |      | opcode, [5] call_nested, [6] wait_timeout,      |
+|        |            |      | [7] log_overflow, [8] calibration done          |
++--------+------------+------+-------------------------------------------------+
+| 0x04   | VEC_COUNT  | RO   | [27:0]                                          |
++--------+------------+------+-------------------------------------------------+
+| 0x05   | FAIL_01    | RO   | [15:0] channel 0, [31:16] channel 1             |
++--------+------------+------+-------------------------------------------------+
+| 0x06   | FAIL_23    | RO   | [15:0] channel 2, [31:16] channel 3             |
++--------+------------+------+-------------------------------------------------+
+| 0x07   | SEC_COUNT  | RO   | [15:0], saturating                              |
++--------+------------+------+-------------------------------------------------+
+| 0x08   | CAL_DELAY  | RO   | [5:0]                                           |
++--------+------------+------+-------------------------------------------------+
+| 0x09   | LOG_COUNT  | RO   | [9:0], records written                          |
++--------+------------+------+-------------------------------------------------+
+| 0x10+t | TIMESET t  | RW   | [7:0], reset 0                                  |
++--------+------------+------+-------------------------------------------------+
+
+A write of a value outside a register's range is stored as given; a ``TAP``
+of 0 acts as 1. Any other address is ``BAD``.
+
+8 Resets
+========
+
+Every clock domain is reset by ``rst_n`` low, asserted at once and released
+through its own synchronizer. The table lists what a reset of one domain
+alone does.
+
++--------------------+--------------------------------------------------------+
+| Reset              | Effect                                                 |
++====================+========================================================+
+| rst_n              | everything, registers to their reset values; programs  |
+|                    | in memory are kept                                     |
++--------------------+--------------------------------------------------------+
+| spi_cs_n high      | the SPI shift logic only; a frame cut short is         |
+| during a frame     | ignored, nothing else changes                          |
++--------------------+--------------------------------------------------------+
+| group soft reset   | the group parks at once without draining, its vectors  |
+| (COMMAND[7:4])     | in flight are dropped and its counters and status      |
+|                    | cleared; its registers and memories are kept           |
++--------------------+--------------------------------------------------------+
+| returned clock     | the side's FIFO stops being written and its groups     |
+| stops              | keep reading its last 16 entries, so compares fail;    |
+|                    | clear the side enable, restart the clock, set it again |
+|                    | and calibrate                                          |
++--------------------+--------------------------------------------------------+
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- A frame that completes while the core logic is in reset is answered
+  ``NOT_READY`` and has no effect.
+- The SPI shift logic leaves reset only at a falling edge of ``spi_cs_n``.
+  After ``rst_n`` rises in the middle of a frame, the rest of that frame is
+  ignored, even though ``spi_cs_n`` stays low.
+- A memory access or group register write during a soft reset is ``BUSY``.
+- The sample register of a side reads 0 until its FIFO has started.
+
+The first frame that starts after ``rst_n`` rises is answered normally if the
+core logic has left reset by its last bit, which takes at most 4 cycles.
