@@ -93,7 +93,7 @@ enters on ``sample_g<i/2>[i%2]`` and leaves on ``drive_g<i/2>[i%2]``;
 ``scan_en`` high shifts. The returned clocks and ``spi_sck`` are then
 replaced by ``clk`` inside the chip. Capture is launch-on-capture: one
 ``clk`` pulse with ``scan_en`` low (see *Functional and Structural Test
-Vectors*, section on scan-based vectors). Patterns must mask every capture
+Vectors*, section "Two techniques"). Patterns must mask every capture
 into a register whose data comes from another functional clock domain,
 because those paths are timed in no mode. In functional use both pins are
 held low.
@@ -422,7 +422,12 @@ The calibration after reset is:
 3. Let ``M`` be the largest ``CAL_DELAY``. Clear the side enables, set each
    group's ``FIFO_OFFSET`` to ``8 + M - CAL_DELAY`` (at most 13), and set
    the side enables again.
-4. Set every ``TAP`` to ``M``.
+4. Set every ``TAP`` to ``M``, run the calibration program again and check
+   that every ``CAL_DELAY`` now reads ``M``. A side whose FIFO restarted one
+   cycle off reads ``M`` plus or minus one, and step 3 is repeated for it.
+
+If ``M`` exceeds ``D`` or an offset would exceed 13, the card's round trip is
+outside the range of the chip, and the calibration has failed.
 
 The levels that belong to one output cycle then reach every group's sample
 register in the same cycle, so agreements compare levels of one vector cycle.
@@ -477,8 +482,10 @@ every tested word 0. Programs must be loaded again afterwards.
 7.1 Frame
 ---------
 
-The port is an SPI slave in mode 0 (data sampled on the rising edge of
-``spi_sck`` and changed on the falling edge), most significant bit first. A
+The port is an SPI slave with mode 0 clock polarity, most significant bit
+first. MOSI is sampled on the rising edge of ``spi_sck``. MISO changes after
+the rising edge and is sampled by the host on the next rising edge, so each
+direction has a full period of 40 ns for its 18 ns outside. A
 frame is exactly 104 bits with ``spi_cs_n`` low, as listed in the following
 table. ``spi_cs_n`` must stay high for at least 100 ns between frames.
 
@@ -541,7 +548,7 @@ following table.
 +------+-----------+------------------------------------------------------------+
 | 3    | NOT_READY | the core logic was in reset; nothing was done              |
 +------+-----------+------------------------------------------------------------+
-| 4    | BAD       | unknown command, or an address outside the range          |
+| 4    | BAD       | unknown command, or an address outside the range           |
 +------+-----------+------------------------------------------------------------+
 
 Read data is 0 unless the read status is ``OK``.
@@ -558,7 +565,7 @@ listed in the following table.
 | 0x0000 | ID         | RO   | 0x49585351                                      |
 +--------+------------+------+-------------------------------------------------+
 | 0x0001 | CONTROL    | RW   | [0] west FIFO enable, [1] east FIFO enable,     |
-|        |            |      | [7:4] run_mask, [11:8] sync_mask               |
+|        |            |      | [7:4] run_mask, [11:8] sync_mask                |
 +--------+------------+------+-------------------------------------------------+
 | 0x0002 | COMMAND    | WO   | [0] start, [1] halt, [2] bist, [7:4] soft reset |
 |        |            |      | of groups 0 to 3; reads 0                       |
@@ -566,7 +573,7 @@ listed in the following table.
 | 0x0003 | STATUS     | RO   | [3:0] running, [7:4] draining, [11:8] error,    |
 |        |            |      | [12] start pending, [13] bist running,          |
 |        |            |      | [14] bist_done, [15] bist fail, [16] fail pin,  |
-|        |            |      | [17] west FIFO running, [18] east FIFO running |
+|        |            |      | [17] west FIFO running, [18] east FIFO running  |
 +--------+------------+------+-------------------------------------------------+
 | 0x0004 | BIST_RESULT| RO   | [3:0] vector memory fail of groups 0 to 3,      |
 |        |            |      | [7:4] fail-log memory fail                      |

@@ -1,0 +1,150 @@
+.. ===========================================================================
+.. design_review.rst    review findings of Ixworth-SEQ and their cover
+.. ===========================================================================
+
+==========================
+Ixworth-SEQ design review
+==========================
+
+1 Findings
+==========
+
+Before design work, the plan in the design specification (spec.rst) was
+checked against concrete cases and its budgets were recomputed. Findings R1 to
+R18 come from that review and C1 to C5 from a second reading. The following
+table gives for each the failing case, its severity, the fix or the reason for
+none, and the bench run or check that covers it. High marks a fault that gives
+wrong vectors or results or misses a target, medium one that loses an access
+or weakens a check, and low a thin margin or a rule that only needs stating.
+Bench runs are named by their test, and sign-off checks by their name in the
+sign-off command.
+
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by                 |
++======+====================================+==========+====================================+============================+
+| R1   | With TAP 10, an ordinary matching  | high     | Each realign stage carries a       | test=match_wait            |
+|      | line just before a match-wait line |          | match-wait flag. Only flagged      |                            |
+|      | whose level comes 200 cycles later |          | vectors give the group match, and  |                            |
+|      | ends the wait about 190 cycles     |          | they are not counted or logged.    |                            |
+|      | early. Comparing the repeats       |          |                                    |                            |
+|      | instead logs 200 false fails.      |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R2   | Counted from the rclk capture      | high     | The latency starts at the sample   | test=match_wait            |
+|      | flop, capture and crossing add     |          | register, the first clk register   | (match_wait_cycles),       |
+|      | three edges and the match-wait     |          | that holds the level, and the      | sign-off goals             |
+|      | path reaches 8 cycles against 7.   |          | constant capture and crossing are  |                            |
+|      |                                    |          | stated. The path is 5 cycles.      |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R3   | A returned clock gated by the run  | high     | The FIFOs run from a static side   | test=phase                 |
+|      | state restarts its FIFO at each    |          | enable and do not restart on a     |                            |
+|      | start. Near the synchronizer       |          | start or park. TAP covers round    |                            |
+|      | window the latency is L or L+1, so |          | trip, capture and crossing and is  |                            |
+|      | vectors meet a neighbour's expect  |          | calibrated once after reset.       |                            |
+|      | and the log fills with false       |          |                                    |                            |
+|      | fails.                             |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R4   | A reset synchronizer on spi_sck,   | high     | The shift logic is reset by        | test=resets                |
+|      | which idles between frames,        |          | spi_cs_n high or rst_n low and     |                            |
+|      | releases only on the second edge   |          | leaves reset at spi_cs_n falling.  |                            |
+|      | of the first frame. Two command    |          | The handshake uses rst_n, and the  |                            |
+|      | bits are lost and the first write  |          | port answers NOT_READY until the   |                            |
+|      | lands at a wrong address.          |          | core is out of reset.              |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R5   | The root gate of a parked group    | medium   | A group's gate enable includes an  | every bench run loads      |
+|      | stops A_CLK, so the first SPI      |          | accepted SPI access and BIST.      | through SPI, test=workload |
+|      | write after reset is acknowledged  |          |                                    | reads back, sign-off       |
+|      | but not written.                   |          |                                    | gatesim                    |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R6   | A fail-log read accepted just      | medium   | A running or draining group        | test=spi_busy              |
+|      | after a halt meets the drain's log |          | refuses access with BUSY. A start  |                            |
+|      | writes. A vector write accepted in |          | during an accepted access waits    |                            |
+|      | the cycle of a start meets the     |          | until it completes.                |                            |
+|      | first fetch.                       |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R7   | BIST started while a group runs    | high     | BIST is accepted only with all     | test=bist, test=spi_busy,  |
+|      | switches A_BIST_EN under an        |          | groups parked and drained and      | sign-off slack in mode     |
+|      | access, overwrites the program and |          | nothing pending, and start is      | bist, test=bist on the     |
+|      | sends March data to the pins. A    |          | ignored while it runs. The macro   | final netlist              |
+|      | start during BIST does the same to |          | enables are low for a cycle around |                            |
+|      | parked groups.                     |          | each A_BIST_EN change, with A_CLK  |                            |
+|      |                                    |          | and A_BIST_CLK on one net.         |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R8   | At one record per cycle a fail log | medium   | The window is set from figures     | test=workload, sign-off    |
+|      | fills in 5.85 us. A longer power   |          | that the bench prints, after the   | power and ir               |
+|      | window leaves the fail-log macros  |          | pipelines fill and before any log  |                            |
+|      | idle, and the IR check runs at     |          | is full, with the same length for  |                            |
+|      | about 85% of full load.            |          | all three workloads.               |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R9   | The pad row 140 um inside the edge | medium   | The die is 3.07 mm with 30 pad     | scripts/check_floorplan,   |
+|      | and 180 um I/O cells leave 2.31 mm |          | slots an edge, and the pads are    | sign-off goals (die area   |
+|      | inside a 2.95 mm die, less than    |          | recounted with fillers beside      | from RTL freeze)           |
+|      | the 2.34 mm core.                  |          | supply pads.                       |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R10  | The locked ceiling of 62,000 cells | medium   | Not adopted, because the 31,000 is | sign-off size, cell counts |
+|      | lets 93,000 synthesized cells pass |          | an estimate that synthesis         | recorded in runs/          |
+|      | the size check.                    |          | settings move by half. The cell    |                            |
+|      |                                    |          | count at synthesis and placement   |                            |
+|      |                                    |          | holds the planned size instead.    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R11  | The locked limits do not bound     | medium   | Not adopted as locked goals,       | clock insertion and skew   |
+|      | insertion and skew, so a tree with |          | because the command's clock        | script                     |
+|      | 3.8 ns insertion and 0.9 ns skew   |          | figures leave out the macros'      |                            |
+|      | passes.                            |          | clock pins. A project script       |                            |
+|      |                                    |          | measures them instead.             |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R12  | Hold of the drive codes against    | low      | fclk is taken from the tree 0.5 to | sign-off slack (hold of    |
+|      | fclk at the pins is near zero with |          | 1.0 ns ahead of the output         | drive_g* at the fast       |
+|      | OCV on two pad delays.             |          | registers.                         | corner)                    |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R13  | A BIST compare across the die      | low      | The compare sits in each group,    | sign-off slack in mode     |
+|      | leaves 1.3 ns after the 9.5 ns     |          | one cycle after the read.          | bist                       |
+|      | read.                              |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R14  | Root-gate enable registers on the  | low      | They sit beside their gates on     | sign-off slack (hold at    |
+|      | root clock launch 3 ns early and   |          | balanced leaves.                   | the fast corner)           |
+|      | fail hold into leaf logic.         |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R15  | The capture cycle of a scan test   | low      | None in timing. Patterns must mask | none, the scan shift       |
+|      | is timed in no mode.               |          | captures across former crossings,  | simulation covers shift    |
+|      |                                    |          | and this stays a known weakness.   | only                       |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R16  | The 5 pF board load exceeds the    | low      | The pads' outside pins are listed  | sign-off electrical        |
+|      | Liberty limit of all output pads.  |          | under [[timing.macro_pin]] and     |                            |
+|      |                                    |          | held to their tables' range.       |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R17  | A throughput of exactly 1.0 holds  | low      | The bench counts over that span.   | test=workload              |
+|      | only when vectors are counted from |          |                                    | (vectors_per_group_cycle), |
+|      | each group's first vector to its   |          |                                    | sign-off goals             |
+|      | last.                              |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| R18  | The 28-bit vector count wraps      | low      | Stated in the interface            | none, 2^28 cycles are too  |
+|      | after 2^28 vectors (3.07 s).       |          | specification, section 5.4.        | long to simulate           |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| C1   | With tap 14 on the west side and   | high     | Each group reads its FIFO at its   | test=match_wait            |
+|      | 16 on the east, a device counted   |          | own offset, calibrated so that     |                            |
+|      | across groups is agreed on levels  |          | levels of one drive cycle reach    |                            |
+|      | of different vectors.              |          | each sample register in the same   |                            |
+|      |                                    |          | cycle, with one TAP for all.       |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| C2   | After an rst_n pulse in the middle | high     | A flag cleared by rst_n and set    | test=resets                |
+|      | of a frame, the shift logic        |          | while spi_cs_n is high lets the    |                            |
+|      | restarts its bit count and decodes |          | shift logic leave reset only at a  |                            |
+|      | the rest of the frame as a         |          | falling spi_cs_n.                  |                            |
+|      | command.                           |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| C3   | SPI memory accesses accepted       | medium   | All groups are busy from the       | test=spi_busy              |
+|      | during BIST are lost, and can      |          | acceptance of a BIST request until |                            |
+|      | break the guard cycle around       |          | the guard cycle after BIST ends.   |                            |
+|      | A_BIST_EN.                         |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| C4   | A start that meets an SPI access   | high     | sync_unit holds the start pending  | test=spi_busy              |
+|      | or a drain can start groups on     |          | until no access is in progress and |                            |
+|      | different cycles, or count the old |          | no group drains, then starts all   |                            |
+|      | run's fails in the new one.        |          | groups together. No access is      |                            |
+|      |                                    |          | accepted while it is pending.      |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| C5   | With a one-bit wait tag, a later   | medium   | A match-eligible bit, cleared in   | test=match_wait            |
+|      | wait can match on an older wait's  |          | all stages when a wait ends,       |                            |
+|      | returned vectors after a short     |          | replaces the tag.                  |                            |
+|      | timeout.                           |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+

@@ -1,0 +1,710 @@
+.. ===========================================================================
+.. spec.rst    design specification of Ixworth-SEQ
+.. ===========================================================================
+
+=================================
+Ixworth-SEQ design specification
+=================================
+
+1 Design
+========
+
+Ixworth-SEQ is a test pattern sequencer die for a pin-electronics card. It
+contains four identical groups of four tester channels. Each group runs a
+vector program from its own 2048 x 64 SRAM at one vector per cycle, turns each
+line into 2-bit drive codes, compares the levels that the card returns and
+logs failing vectors into a 512 x 32 SRAM. A sync unit lets the groups wait
+for a level and branch on the same vector. An SPI port loads programs and
+reads results, and a BIST controller tests all eight SRAMs. What is seen at
+the pins and in the registers is specified in the interface specification
+(interface.rst), and is not repeated here.
+
+The die is built on IHP SG13G2 with the kit's standard cells, SRAM macros
+(RM_IHPSG13_1P_2048x64_c2_bm_bist and RM_IHPSG13_1P_512x32_c2_bm_bist) and I/O
+cells. It runs at 87.5 MHz and is signed off at the slow corner (1.08 V, 125
+C) with 5% OCV, with hold also checked at the fast corner. It is implemented
+flat as one level, ixworth_seq, which includes the pad ring. The core module
+is seq_core, and the four groups are instances of seq_group. At about 31,000
+placed cells (an estimate) a flat layout takes minutes, and its timing is the
+sign-off timing itself.
+
+1.1 Units
+---------
+
+Each group contains the units in the following table.
+
++--------------+--------------------------------------------------------------+
+| Unit         | Function                                                     |
++==============+==============================================================+
+| seq_fetch    | program counter, next-address logic, four loop counters with |
+|              | their start addresses, repeat counter, return address,       |
+|              | match-wait control, SEC-DED check and correction             |
++--------------+--------------------------------------------------------------+
+| vec_pipe     | timeset table, pin code to drive code conversion, expect and |
+|              | compare enable, output register                              |
++--------------+--------------------------------------------------------------+
+| realign      | delay line of REALIGN_DEPTH stages for expect, compare       |
+|              | enable, valid, match-wait flag and match-eligible bit, with  |
+|              | a tap for the compare                                        |
++--------------+--------------------------------------------------------------+
+| cmp_unit     | channel compare, fail counters, vector count, fail-log       |
+|              | writer, group match                                          |
++--------------+--------------------------------------------------------------+
+| mem_vector   | wrapper of the 2048 x 64 vector SRAM with its BIST port      |
++--------------+--------------------------------------------------------------+
+| mem_faillog  | wrapper of the 512 x 32 fail-log SRAM with its BIST port     |
++--------------+--------------------------------------------------------------+
+
+The common units of seq_core are listed in the following table.
+
++------------------+----------------------------------------------------------+
+| Unit             | Function                                                 |
++==================+==========================================================+
+| sample_sync (2)  | capture of sample_g* on rclk_w or rclk_e, 16-entry FIFO  |
+|                  | with a Gray-coded write pointer into clk, a read pointer |
+|                  | and sample register for each group                       |
++------------------+----------------------------------------------------------+
+| sync_unit        | start and halt synchronizers, run state of each group,   |
+|                  | pending start, match agreement, broadcast of branch,     |
+|                  | start and halt, fail pin                                 |
++------------------+----------------------------------------------------------+
+| spi_port         | SPI slave on spi_sck, register map, memory requests into |
+|                  | clk                                                      |
++------------------+----------------------------------------------------------+
+| mbist            | March C- controller for all eight SRAMs                  |
++------------------+----------------------------------------------------------+
+| clk_rst          | root clock gates, test clock muxes, reset synchronizers  |
++------------------+----------------------------------------------------------+
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only
+through the wrappers mem_vector, mem_faillog, clock_gate, clock_mux, sync_bit
+and reset_sync, and the pads through pad wrappers in ixworth_seq.
+REALIGN_DEPTH is 16 (written D below), inside the accepted range of 12 to 24.
+It may be moved within that range at the first synthesis to bring the cell
+count nearest the planned 31,000, as long as it still covers the TAP that
+section 2.3 derives.
+
+1.2 Targets
+-----------
+
+The targets are listed in the following table with the run or check that
+measures each. Bench runs are named by their test, and the sign-off checks by
+their name in the sign-off command.
+
++----------------------------------+----------------------+----------------------------+
+| Target                           | Limit                | Measured by                |
++==================================+======================+============================+
+| clock period, slow corner, 5%    | 11.428 ns            | sign-off slack             |
+| OCV                              |                      |                            |
++----------------------------------+----------------------+----------------------------+
+| setup and hold uncertainty       | 0.35 ns and 0.05 ns  | sign-off sdc               |
++----------------------------------+----------------------+----------------------------+
+| vectors per group and cycle,     | at least 1.0         | test=workload              |
+| counted from each group's first  |                      | (vectors_per_group_cycle)  |
+| vector to its last               |                      |                            |
++----------------------------------+----------------------+----------------------------+
+| match-wait latency (section 2.4) | at most 7 cycles     | test=match_wait            |
+|                                  |                      | (match_wait_cycles)        |
++----------------------------------+----------------------+----------------------------+
+| clock insertion from the clk pad | at most 3.5 ns       | clock insertion and skew   |
+|                                  |                      | script                     |
++----------------------------------+----------------------+----------------------------+
+| clock skew                       | at most 0.6 ns       | clock insertion and skew   |
+|                                  |                      | script                     |
++----------------------------------+----------------------+----------------------------+
+| flops behind a clock gate        | at least 90%         | gating-share script        |
++----------------------------------+----------------------+----------------------------+
+| idle standard-cell power         | at most 15% of full  | power-ratio script,        |
+|                                  | load                 | test=idle                  |
++----------------------------------+----------------------+----------------------------+
+| standard-cell power with one     | at most 40% of full  | power-ratio script,        |
+| group running                    | load                 | test=one_group             |
++----------------------------------+----------------------+----------------------------+
+| static IR drop of each rail at   | at most 1.6%         | sign-off ir                |
+| full load                        |                      |                            |
++----------------------------------+----------------------+----------------------------+
+| core utilization                 | 53%                  | scripts/check_floorplan    |
++----------------------------------+----------------------+----------------------------+
+
+2 Pipeline
+==========
+
+2.1 Fetch
+---------
+
+The vector SRAM's read fills most of the period (section 9.1), so its data is
+registered in line_raw at the macro's pins with no logic in front. SEC-DED
+correction, decode, next-address selection and drive-code conversion share the
+following cycle, and the next address reaches A_ADDR in that cycle. The fetch
+loop is therefore two cycles long. The following table follows a line n whose
+address is taken at edge a.
+
++-------+----------------------------+------------------------------------------+
+| Edge  | Register                   | Content                                  |
++=======+============================+==========================================+
+| a     | A_ADDR (mem_vector)        | address of line n                        |
++-------+----------------------------+------------------------------------------+
+| a+1   | line_raw (seq_fetch)       | line n, while A_ADDR takes the address   |
+|       |                            | that line n-1 chose                      |
++-------+----------------------------+------------------------------------------+
+| a+2   | output register            | drive codes and compare data of line n,  |
+|       | (vec_pipe), realign stage  | while A_ADDR takes the address that line |
+|       | 0                          | n chose                                  |
++-------+----------------------------+------------------------------------------+
+
+Line n+1 is already being read while line n is decoded, so line n chooses the
+address of the line after n+1. The line after a jump, loop end, call, return
+or match-wait (its delay slot) is thus always executed, and a group outputs
+one vector per cycle with no bubble on taken loops and branches. A loop body
+has at least two lines, and a single vector is repeated with RPT. The rules,
+including a flow-control line in a delay slot, are given in the interface
+specification, section 3.3.
+
+2.2 Repeat and wait
+-------------------
+
+A repeated or waiting line holds line_raw and makes no SRAM access (A_MEN
+low). Meanwhile the delay-slot line stays at A_DOUT, because the macro keeps
+its last read data while A_MEN is low (the no-operation case of its
+datasheet). When the repeat or wait ends, line_raw takes the delay-slot line
+at the edge at which A_ADDR takes the next address. A parked group makes no
+access to either SRAM.
+
+2.3 Compare
+-----------
+
+The expect, compare enable, valid, match-wait flag and match-eligible bits of
+a vector enter realign stage 0 at the edge at which its drive codes enter the
+output register. cmp_unit compares the stage that TAP selects with the group's
+sample register, which holds the levels of the same vector TAP cycles after it
+was output. A vector with both the match-wait flag and the match-eligible bit
+set contributes to the group match. A vector with the match-wait flag is
+neither counted nor logged, and any other valid vector is counted, and logged
+when it fails. After its last vector a group drains for D + 4 cycles, which
+covers the largest TAP, the compare and the log write.
+
+With FIFO_OFFSET at its reset value of 8, the FIFO crossing takes 8 or 9
+cycles of TAP. A D of 16 thus leaves about 7 cycles (80 ns) for the round trip
+from the output register through the pads and the card to the capture flop.
+The calibration can raise a group's offset to 13, so the groups' round trips
+may differ by up to 5 cycles.
+
+2.4 Match-wait latency
+----------------------
+
+The match-wait path is listed in the following table. Edge 0 is the first clk
+register that holds a returned level, the group's sample register in
+sample_sync. The capture on the returned clock and the FIFO crossing before it
+are constant while the FIFO runs (section 3.3), and are not counted.
+
++------+------------------------------------------------------+--------------+
+| Edge | Register                                             | Unit         |
++======+======================================================+==============+
+| 0    | matching level in the sample register                | sample_sync  |
++------+------------------------------------------------------+--------------+
+| 1    | group match                                          | cmp_unit     |
++------+------------------------------------------------------+--------------+
+| 2    | agreement, broadcast to the waiting groups           | sync_unit    |
++------+------------------------------------------------------+--------------+
+| 3    | branch target in A_ADDR, delay-slot line in line_raw | seq_fetch    |
++------+------------------------------------------------------+--------------+
+| 4    | target line in line_raw                              | seq_fetch    |
++------+------------------------------------------------------+--------------+
+| 5    | target drive codes in the output register            | vec_pipe     |
++------+------------------------------------------------------+--------------+
+
+The latency is 5 cycles against the limit of 7. The two spare cycles are kept
+for pipeline stages that timing may need. The paths into edges 2 and 3 each
+carry a wire of about 1 mm between a group and the sync unit. The agreement
+rules, the timeout and the measurement at the pins are given in the interface
+specification, section 3.5.
+
+3 Clocks
+========
+
+3.1 Clock list
+--------------
+
+The clocks are listed in the following table.
+
++----------+--------------------+----------------------+--------------------------+
+| Clock    | Source             | Period               | Clocks                   |
++==========+====================+======================+==========================+
+| clk      | pad, south centre  | 11.428 ns, 40 ns in  | core logic and all SRAMs |
+|          |                    | shift                |                          |
++----------+--------------------+----------------------+--------------------------+
+| rclk_w   | pad, west          | 11.428 ns,           | sample capture and FIFO  |
+|          |                    | asynchronous         | write of groups 0 and 1  |
++----------+--------------------+----------------------+--------------------------+
+| rclk_e   | pad, east          | 11.428 ns,           | sample capture and FIFO  |
+|          |                    | asynchronous         | write of groups 2 and 3  |
++----------+--------------------+----------------------+--------------------------+
+| spi_sck  | pad, north         | 40 ns, asynchronous, | SPI shift logic          |
+|          |                    | only during frames   |                          |
++----------+--------------------+----------------------+--------------------------+
+| fclk_w   | generated on its   | 11.428 ns            | reference of drive_g0    |
+|          | output port from   |                      | and drive_g1             |
+|          | clk                |                      |                          |
++----------+--------------------+----------------------+--------------------------+
+| fclk_e   | generated on its   | 11.428 ns            | reference of drive_g2    |
+|          | output port from   |                      | and drive_g3             |
+|          | clk                |                      |                          |
++----------+--------------------+----------------------+--------------------------+
+
+3.2 Tree and root gates
+-----------------------
+
+The clk pad feeds the clock root in the south gap above it. Beside the root
+stand the root gates, clock_gate wrappers of sg13g2_slgcp_1: one for each
+group, one for the common logic and one for mbist. Each drives a trunk to its
+region, where the leaf trees start. A_CLK and A_BIST_CLK of a macro share one
+net, because the macro's Liberty times A_DOUT from A_CLK alone.
+
+A group's root gate is open while the group runs or drains, during an accepted
+SPI access to it, and from the acceptance of a BIST request until the guard
+cycle after BIST ends. The mbist gate is open over the same BIST interval. The
+common gate is open while an SPI request, a pending start or a busy group
+needs the common logic. A few registers stay on the ungated clock: the
+root-gate enables, the start, halt and handshake synchronizers, the reset
+synchronizers, and the read side of both sample FIFOs, which must not stop.
+Synthesis infers further gates inside each unit.
+
+The leaves are up to about 3 ns behind the root gates. An enable register on
+the root clock would launch 3 ns early and fail hold into leaf logic, so the
+enable registers sit beside their gates on balanced leaves. The enable logic
+then has 7.3 ns (section 9.3).
+
+3.3 Forwarded and returned clocks
+---------------------------------
+
+Each forwarded clock is taken from the tree 0.5 to 1.0 ns ahead of its side's
+output registers, and leaves through the same pad cell as the drive codes. The
+drive codes then change after the fclk edge at the pins, at both corners
+(section 9.4).
+
+Each returned clock has its own root gate in its domain, opened through a
+sync_bit by its side's enable bit in CONTROL. A side's FIFO runs from that
+enable and is not restarted by a start, halt or park. The latency from the
+pins to the sample register is then constant while the FIFO runs, and slow
+phase drift is absorbed by the FIFO.
+
+3.4 Crossings
+-------------
+
+The clock-domain crossings are listed in the following table. Each is bounded
+by set_max_delay of one clk period (11.428 ns) together with set_false_path
+-hold, and each exception has a written reason in the constraints.
+
++------------------+----------------------+--------------------------------------+
+| From             | To                   | Scheme                               |
++==================+======================+======================================+
+| rclk_w, rclk_e   | clk                  | FIFO with a Gray-coded write         |
+|                  |                      | pointer, one read pointer for each   |
+|                  |                      | group                                |
++------------------+----------------------+--------------------------------------+
+| clk              | rclk_w, rclk_e       | side enable through sync_bit         |
++------------------+----------------------+--------------------------------------+
+| spi_sck          | clk                  | toggle request with held data,       |
+|                  |                      | through sync_bit                     |
++------------------+----------------------+--------------------------------------+
+| clk              | spi_sck              | toggle acknowledge with held data,   |
+|                  |                      | through sync_bit                     |
++------------------+----------------------+--------------------------------------+
+| start, halt      | clk                  | sync_bit and edge detection in       |
+|                  |                      | sync_unit                            |
++------------------+----------------------+--------------------------------------+
+| rst_n            | clk, rclk_w, rclk_e  | reset_sync, asserted asynchronously  |
++------------------+----------------------+--------------------------------------+
+| clk              | fail                 | register, asynchronous output        |
++------------------+----------------------+--------------------------------------+
+
+4 Resets
+========
+
+rst_n is asserted asynchronously in all domains and released through a
+reset_sync in the clk, rclk_w and rclk_e domains. spi_sck runs only during
+frames, so the SPI domain has no reset synchronizer. Its shift logic is held
+in reset while spi_cs_n is high, while rst_n is low, or while a ready flag is
+clear. The flag is cleared by rst_n and set while spi_cs_n is high, so the
+shift logic leaves reset only at a falling edge of spi_cs_n, which is timed as
+recovery against spi_sck. A frame in which rst_n pulses is thereby ignored to
+its end. The handshake flops on the SPI side are reset by rst_n alone, and the
+port answers NOT_READY until the clk domain has left reset.
+
+No port accepts a transfer while the logic behind it is in reset. What a reset
+of one domain alone does (rst_n, a frame cut by spi_cs_n, a group soft reset,
+a returned clock that stops) is given in the interface specification, section
+8.
+
+5 Modes
+=======
+
+The three timing modes and their case analysis are listed in the following
+table. The BIST enable is the register output that drives the A_BIST_EN pins.
+
++-------+-----------+---------+-------------+--------------------------+------------+
+| Mode  | test_mode | scan_en | BIST enable | Clocks                   | clk period |
++=======+===========+=========+=============+==========================+============+
+| func  | 0         | 0       | 0           | all four from their pads | 11.428 ns  |
++-------+-----------+---------+-------------+--------------------------+------------+
+| shift | 1         | 1       | not set     | rclk_w, rclk_e and       | 40 ns      |
+|       |           |         |             | spi_sck replaced by clk  |            |
+|       |           |         |             | through clock_mux        |            |
++-------+-----------+---------+-------------+--------------------------+------------+
+| bist  | 0         | 0       | 1           | all four from their pads | 11.428 ns  |
++-------+-----------+---------+-------------+--------------------------+------------+
+
+In shift all ports are timed with 18 ns of input and output delay against clk,
+for the tester's strobes. scan_en is timed in shift only. The capture cycle of
+a scan test is not a timing mode (section 6.1).
+
+6 Test
+======
+
+6.1 Scan
+--------
+
+Scan uses eight chains of sg13g2_sdfrbp flops, balanced to within one flop.
+Chain i (0 to 7) enters on sample_g<i/2>[i%2] and leaves on drive_g<i/2>[i%2],
+which test_mode selects in the pad wrappers. The chains are stitched by
+location after the first global placement, with a lockup latch where a chain
+passes from one clock-tree branch to another, and no chain ends on the first
+stage of a synchronizer. Shift runs at 25 MHz, and scan_en holds all root and
+inferred gates open through their scan enable inputs.
+
+Capture is launch-on-capture. Two clk pulses are applied with scan_en low, the
+first launching from the scanned state and the second capturing. scan_en falls
+after the last shift, a slow cycle before the launch, and so needs no at-speed
+timing (*Functional and Structural Test Vectors*, section "Two techniques").
+The capture cycle is timed in no mode. Paths that are crossings in functional
+use are untimed in capture, so patterns must mask captures into registers
+whose data come from another functional clock domain. This stays a known
+weakness.
+
+Balanced chains end their shift together, so no chain shifts idle cycles, and
+the saving that gating finished chains brings (*Scan power reduction based on
+clock-gating*, Huang and Zhu, section "Scan-Clock-Control Circuit") does not
+arise. No gate for each chain is added. Shift power is not checked, since the
+IR check covers functional full load only. A scan shift simulation on the
+final netlist passes a pattern through each chain.
+
+6.2 BIST
+--------
+
+mbist runs the March C- test of interface section 6.2 on all eight SRAMs
+through their BIST ports. A_MEN and A_BIST_MEN are held low for one cycle on
+each side of an A_BIST_EN change, as the macro datasheet requires. The read
+data of a macro is compared in its group one cycle after the read, because a
+compare across the die would not fit after the 9.50 ns read (section 9.1). All
+groups are busy from the acceptance of a BIST request until the guard cycle
+after BIST ends.
+
+7 Power
+=======
+
+7.1 Gating
+----------
+
+At least 90% of flops must sit behind a clock gate, either a root gate or one
+that synthesis infers. The flops outside any gate are the ungated registers of
+section 3.2 and the spi_sck domain, whose clock runs only during frames but
+passes no gate. The gating-share script counts them on the final netlist.
+
+7.2 Workloads
+-------------
+
+Full load means all groups running, every channel toggling and a fail logged
+in each cycle. It is the bench's test=workload, whose activity feeds the
+sign-off power and IR checks. At one record per cycle a fail log fills in 512
+cycles (512 x 11.428 ns = 5.85 us). The power window (power.from_ns and
+power.to_ns) is therefore set from figures that the bench prints, from after
+the pipelines fill to before any log is full. The one-group (test=one_group)
+and idle (test=idle) runs use a window of the same length. Idle means the
+clock running, all groups parked, both FIFOs running and both forwarded clocks
+on.
+
+The power-ratio script reports the standard-cell power of the three workloads
+from the final netlist and its parasitics. Idle power comes from the ungated
+clock between the pad and the root gates, the forwarded-clock branches and the
+ungated registers, so that part of the tree is kept short. The macros are
+outside the ratios. From their datasheets' typical power (156.4 and 47.6
+uW/MHz), a vector SRAM that reads in each cycle draws about 13.7 mW at 87.5
+MHz, and a fail log that writes in each cycle about 4.2 mW. These are derived
+estimates.
+
+7.3 Grid and IR drop
+--------------------
+
+The grid follows the kit: Metal1 follow-pins, TopMetal1 and TopMetal2 straps
+over the whole core, and a core ring on TopMetal1 and TopMetal2 fed by the
+five core VDD and five core VSS pads. The SRAMs' supply pins run on Metal4 and
+are joined to the straps by via stacks.
+
+Static drop is linear in the load current. The limit of 2% at 1.25 times
+full-load power is therefore 2% / 1.25 = 1.6% at full load, which the sign-off
+IR check applies to each rail. The die is a single level, so the whole budget
+belongs to it.
+
+The 5 pF board load lies above the Liberty limit of all output pads (2.10 pF
+for sg13g2_IOPadOut16mA at the slow corner). The pads' outside pins are
+therefore listed under [[timing.macro_pin]] and held to the range of their
+tables.
+
+8 Floorplan
+===========
+
+8.1 Die and core
+----------------
+
+The core area follows from the macros and the estimated cell area, as derived
+in the following table.
+
++--------------------------+------------------------------------+------------+
+| Item                     | Derivation                         | Area       |
++==========================+====================================+============+
+| vector SRAMs             | 4 x 784.48 x 626.70 um             | 1.967 mm2  |
++--------------------------+------------------------------------+------------+
+| fail-log SRAMs           | 4 x 416.64 x 191.34 um             | 0.319 mm2  |
++--------------------------+------------------------------------+------------+
+| standard cells           | 31,000 cells, estimate             | 0.6 mm2    |
++--------------------------+------------------------------------+------------+
+| core at 53% utilization  | 2.885 mm2 / 0.53 = 5.44 mm2, a     | 5.48 mm2   |
+|                          | square of 2.333 mm, rounded up to  |            |
+|                          | 2.34 mm                            |            |
++--------------------------+------------------------------------+------------+
+
+The kit's pad row stands 140 um inside the die edge (70 um seal-ring offset
+and a 70 um bond pad), and the I/O cells are 180 um deep. With 45 um on each
+side for the core ring and a routing gap, the die is 2.34 + 2 x (0.14 + 0.18 +
+0.045) = 3.07 mm square. Each edge then has 3.07 - 2 x 0.32 = 2.43 mm between
+the 180 um corner cells. This holds 30 slots of 81 um, each an 80 um pad and a
+1 um filler, so that a supply pad has a filler on both sides. The outline is
+fixed at RTL freeze from the placed cell area.
+
+8.2 Pads
+--------
+
+The 63 signal and 18 supply pads are allotted to the edges as listed in the
+following table.
+
++-------+--------+-----+-----+-------+-------+------+------+
+| Edge  | Signal | VDD | VSS | IOVDD | IOVSS | Used | Free |
++=======+========+=====+=====+=======+=======+======+======+
+| west  | 24     | 1   | 1   | 2     | 2     | 30   | 0    |
++-------+--------+-----+-----+-------+-------+------+------+
+| south | 5      | 2   | 2   | 0     | 0     | 9    | 21   |
++-------+--------+-----+-----+-------+-------+------+------+
+| east  | 24     | 1   | 1   | 2     | 2     | 30   | 0    |
++-------+--------+-----+-----+-------+-------+------+------+
+| north | 10     | 1   | 1   | 0     | 0     | 12   | 18   |
++-------+--------+-----+-----+-------+-------+------+------+
+| total | 63     | 5   | 5   | 4     | 4     | 81   | 39   |
++-------+--------+-----+-----+-------+-------+------+------+
+
+The west edge carries drive_g0, sample_g0, drive_g1[6:0], sample_g1[2:0],
+fclk_w and rclk_w, with group 0 at the north end and the two clocks between
+the groups. drive_g1[7] and sample_g1[3] wrap onto the west end of the south
+edge. The east edge mirrors this for groups 2 and 3 with fclk_e and rclk_e,
+and drive_g3[7] and sample_g3[3] wrap onto the east end of the south edge. The
+south edge has clk at its centre between two core VDD and two core VSS pads.
+The north edge carries spi_sck, spi_cs_n, spi_mosi, spi_miso, start, halt,
+fail, rst_n, scan_en and test_mode with one core VDD and one core VSS pad.
+
+The I/O supply pads stand on the west and east edges, next to the 17 outputs
+of each side that switch 5 pF. The other I/O cells take their I/O supply
+through the ring. Free slots are filled with the kit's I/O fillers. Outputs
+use sg13g2_IOPadOut16mA, which into 5 pF at the slow corner is faster (3.44
+ns) than the 30 mA cell (3.58 ns). Inputs use sg13g2_IOPadIn.
+
+8.3 Macros and units
+--------------------
+
+The vector SRAMs form two strips along the north and south core edges, with
+groups 0 and 2 in the north strip and groups 1 and 3 in the south one. A
+macro's pins lie along one long edge, so the north strip is placed in R0 and
+the south strip in MX, which turns all pin edges toward the middle band. The
+macros stand flush with the north and south core edges and 120 um in from the
+west and east ones, which leaves 80 um of rows beside them, outside their
+halo, for the registers next to the pads. The band between the strips is then
+2340 - 2 x 626.70 = 1087 um tall, and the gap between the two macros of a
+strip is 2340 - 2 x (120 + 784.48) = 531 um wide. The other placement rules
+are:
+
+- Each group's logic sits in the band against the pin edge of its vector SRAM,
+  on its own side of the die and next to its channel pads.
+- The fail-log SRAMs stand back to back across the middle of the band, each in
+  line with its group's vector SRAM and with its pin edge toward that group's
+  logic.
+- sync_unit sits at the centre of the band, so that the match and agreement
+  wires of each group are about 1 mm long.
+- spi_port and mbist sit in the north gap below the north pads, and clk_rst
+  with the root gates in the south gap above the clk pad.
+- The output registers and the sample capture flops sit next to their pads.
+- Macros keep a halo of at least 40 um.
+
+Signals route on Metal1 to Metal5 and TopMetal1. TopMetal1 and TopMetal2 carry
+the grid over the SRAM strips, which block Metal1 to Metal4.
+scripts/check_floorplan holds the placed design to these rules and to the pad
+sides, macro orientations, chains and routing layers.
+
+9 Timing budgets
+================
+
+The budgets below take the slow-corner Liberty at 0.15 ns input slews and 10
+fF loads where no other point is given, and derate late paths by 1.05 and
+early ones by 0.95. They are planning estimates, and the sign-off timing
+replaces them.
+
+9.1 SRAM read
+-------------
+
+The vector SRAM's clock-to-output is 9.05 ns at the slow corner (at 0.15 ns
+clock slew and 5 fF), or 9.50 ns with OCV. Of the period, 11.428 - 0.35 - 9.50
+= 1.58 ns remain, and the setup of line_raw (0.22 ns, sg13g2_dfrbp_1) leaves
+1.36 ns for the wire from A_DOUT. No logic fits in front of line_raw. The
+fail-log SRAM's 6.44 ns (6.76 ns with OCV) leaves 4.10 ns after the setup of
+its read register.
+
+The macros' hold times are larger at the slow corner than at the fast one
+(A_ADDR 0.85 ns and A_DIN 0.97 ns, against 0.34 ns and 0.32 ns), so hold into
+the macros is repaired at both corners.
+
+9.2 Next address
+----------------
+
+The path from line_raw to A_ADDR and A_MEN is estimated in the following
+table. A_ADDR's setup is negative at the slow corner (-0.60 ns), so A_MEN's
+setup (0.45 ns) sets the required time at 11.428 - 0.35 - 0.45 = 10.63 ns.
+
++------------------------------------+--------------------------------+----------+
+| Step                               | Cells                          | Delay    |
++====================================+================================+==========+
+| line_raw clock to output           | sg13g2_dfrbp_1                 | 0.40 ns  |
++------------------------------------+--------------------------------+----------+
+| syndrome, five levels              | sg13g2_xor2_1                  | 1.30 ns  |
++------------------------------------+--------------------------------+----------+
+| syndrome decode and correction     | sg13g2_nand4_1, sg13g2_nor2_1, | 0.71 ns  |
+|                                    | sg13g2_xor2_1                  |          |
++------------------------------------+--------------------------------+----------+
+| opcode decode, loop counter select | sg13g2_mux4_1                  | 0.43 ns  |
++------------------------------------+--------------------------------+----------+
+| next-address select, two levels    | sg13g2_mux2_1                  | 0.64 ns  |
++------------------------------------+--------------------------------+----------+
+| fanout and wire to the macro pins  | sg13g2_buf_4                   | 0.30 ns  |
++------------------------------------+--------------------------------+----------+
+| total with OCV                     |                                | 3.97 ns  |
++------------------------------------+--------------------------------+----------+
+
+The agreement from sync_unit arrives as a register output over about 1 mm.
+With the flow's signal RC (2.07 ohm and 0.173 fF per um) that wire has 0.18 ns
+of distributed delay, and about 0.46 ns when driven by sg13g2_buf_8. Even in
+series with the path above it gives 4.45 ns with OCV, 6.2 ns less than
+required. The match wire from cmp_unit to sync_unit runs between two registers
+and has the same delay.
+
+9.3 Root-gate enables
+---------------------
+
+An enable register on a balanced leaf launches about 3 ns after its root gate
+sees the same edge, and its enable must meet the gate's setup (0.20 ns,
+sg13g2_slgcp_1) at the next edge. This leaves 11.428 - 0.35 - 1.05 x 3.0 -
+1.05 x 0.40 - 0.20 = 7.31 ns for the enable logic and its wire.
+
+9.4 Output
+----------
+
+The drive codes are timed against the forwarded clock at the pins, with 4.6 ns
+of output delay for setup and 0 ns for hold. Drive codes and fclk pass through
+sg13g2_IOPadOut16mA into 5 pF, which takes 3.44 ns rising and 3.25 ns falling
+at the slow corner, and 1.48 ns and 1.14 ns at the fast one. The fclk tap sits
+L ahead of the output registers, and this part of the tree is the only one
+that the two paths do not have in common. The wire from an output register to
+its pad is taken as 0.10 ns (slow) and 0.05 ns (fast). The resulting slacks
+are listed in the following table.
+
++--------------------------+------------------------------------------+----------+
+| Check                    | Derivation                               | Slack    |
++==========================+==========================================+==========+
+| setup, slow, L = 0.5 ns  | 11.428 - 4.6 - 0.35 + 0.95 x 3.44 - 1.05 | 5.08 ns  |
+|                          | x (0.5 + 0.40 + 0.10 + 3.44)             |          |
++--------------------------+------------------------------------------+----------+
+| hold, fast, L = 0.5 ns   | 0.95 x (0.5 + 0.18 + 0.05 + 1.14) - 1.05 | 0.17 ns  |
+|                          | x 1.48 - 0.05                            |          |
++--------------------------+------------------------------------------+----------+
+| hold, fast, L = 0        | 0.95 x (0.18 + 0.05 + 1.14) - 1.05 x     | -0.30 ns |
+|                          | 1.48 - 0.05                              |          |
++--------------------------+------------------------------------------+----------+
+
+A falling drive code against a rising fclk costs 0.34 ns of hold at the fast
+corner, so L must lie between 0.5 ns and 1.0 ns. At 1.0 ns the setup slack is
+4.56 ns and the hold slack 0.65 ns.
+
+9.5 Input
+---------
+
+The sampled levels arrive 5.1 ns after rclk at the pins. They pass through
+sg13g2_IOPadIn (0.82 ns falling at the slow corner) to a capture flop next to
+the pad, while rclk passes through the same cell (0.13 ns rising) and its
+tree, whose insertion is R. The setup slack is 11.428 - 0.35 - 5.1 - 0.22 +
+0.95 x (0.13 + R) - 1.05 x (0.82 + 0.10) = 4.92 ns + 0.95 R. At the fast
+corner the input cell takes only 0.05 ns, so hold has no margin beyond R. The
+sample inputs therefore get delay cells that cover R, which the setup slack
+pays for.
+
+9.6 SPI
+-------
+
+Both SPI directions have 18 ns outside the chip at 25 MHz. A half period (20
+ns) would leave 2 ns, less than the MISO path alone takes inside the chip, so
+both directions are timed as full-period paths from one rising edge of spi_sck
+to the next. MISO is launched on the rising edge and held for a whole period.
+The following table gives the slacks, with S the insertion of the spi_sck tree
+and 0.20 ns of wire between the north pads and spi_port.
+
++--------------------------+--------------------------------------+--------------------+
+| Path                     | Derivation                           | Slack              |
++==========================+======================================+====================+
+| spi_mosi and spi_cs_n,   | 40 - 0.35 - 18 - 0.22 + 0.95 x 0.13  | 20.48 ns + 0.95 S  |
+| setup                    | - 1.05 x (0.82 + 0.20)               |                    |
++--------------------------+--------------------------------------+--------------------+
+| spi_miso                 | 40 - 0.35 - 18 - 1.05 x (0.13 + 0.40 | 17.27 ns - 1.05 S  |
+|                          | + 0.20 + 3.44)                       |                    |
++--------------------------+--------------------------------------+--------------------+
+| spi_miso over a half     | 20 - 0.35 - 18 - 1.05 x (0.13 + 0.40 | -2.73 ns - 1.05 S  |
+| period                   | + 0.20 + 3.44)                       |                    |
++--------------------------+--------------------------------------+--------------------+
+
+As for the sample inputs, hold of spi_mosi and spi_cs_n at the fast corner is
+met by delay cells that cover S.
+
+9.7 Clock insertion and skew
+----------------------------
+
+Clock insertion from the clk pad to every register and macro clock pin is at
+most 3.5 ns at the slow corner, and skew at most 0.6 ns, which the output
+budget relies on. The clk input cell takes 0.13 ns of the insertion. A project
+script measures both on each routed design, because the clock figures of the
+sign-off command leave out the macros' clock pins.
+
+10 Changes after review
+=======================
+
+The following changes were made after the design review's second reading
+(cases C1 to C5 of design_review.rst). The interface specification already
+states each of them.
+
+- Each group reads its side's FIFO at its own FIFO_OFFSET. The calibration
+  after reset sets the offsets so that the levels of one drive cycle reach
+  each group's sample register in the same cycle, with one TAP for all groups
+  (interface sections 5.2 and 5.3).
+- A ready flag keeps the SPI shift logic in reset after rst_n until the next
+  falling edge of spi_cs_n (section 4 and interface section 8).
+- All groups are busy from the acceptance of a BIST request until the guard
+  cycle after BIST ends (interface section 4.3).
+- sync_unit holds a start pending until no SPI access is in progress and no
+  group drains or is in a soft reset, and then starts all groups of the run
+  mask together. No access is accepted while a start is pending (interface
+  section 4.1).
+- A match-eligible bit replaces the one-bit wait tag. It is cleared in all
+  realign stages of a group when its wait ends, so a later wait cannot match
+  on levels returned for an earlier one (interface section 3.5).
