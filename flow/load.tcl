@@ -1,0 +1,113 @@
+# ============================================================================
+# load.tcl    libraries, design and constraints for every stage
+# ============================================================================
+#
+# Each stage sets design_in, a netlist (.v) or a database (.odb), before it
+# sources this file.
+
+source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $threads
+# router settings
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+  source $::env(PNR_HOOK)
+}
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+set sram_masters {
+  RM_IHPSG13_1P_2048x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+
+if {[file extension $design_in] eq ".v"} {
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+  read_lef $platform/lef/bondpad_70x70.lef
+  foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# Setup is judged at the slow corner and hold at the fast one.
+define_corners slow fast
+
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+if {[file extension $design_in] eq ".v"} {
+  read_verilog $design_in
+  link_design $::env(TOP)
+} else {
+  read_db $design_in
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Every query of the constraints must find something, unless it is marked
+# -quiet, so that a name that the netlist lost stops the stage here.
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  if {[info commands ::flow_unchecked_$query] eq ""} {
+    rename ::$query ::flow_unchecked_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::flow_unchecked_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+}
+
+set sdc_files $::env(SDC_FILES)
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+
+# Derates of 5 % on cells and nets, early and late, as sign-off applies.
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set_timing_derate -late  [expr {1.0 + $ocv_derate}]
+
+source $platform/setRC.tcl
+
+set_dont_use $dont_use
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+# The pad cell of a port is the one whose pad pin sits on the port's net.
+proc pad_of_port {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port for the pad ring"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "PAD*" [[$inst getMaster] getType]]} {
+      return $inst
+    }
+  }
+  error "port $port has no pad cell"
+}

@@ -1,0 +1,203 @@
+# ============================================================================
+# settings.tcl    layout settings of the die by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+set threads            8
+set ocv_derate         0.05
+
+# Pads, physical cells and the cells that synthesis leaves out are never
+# chosen by repair.
+set dont_use {
+  sg13g2_IOPad* sg13g2_sighold sg13g2_antennanp
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_decap_* sg13g2_fill_* sg13g2_lgcp_1
+  sg13g2_dfrbp_2
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The core is 4875 sites of 0.48 um by 619 rows of 3.78 um (2340.0 by
+# 2339.82 um), in which the SRAMs (2.29 mm2) and about 0.6 mm2 of cells fill
+# 53 %. Its corner sits on the row grid, which counts from the die origin,
+# and so on the track grid of Metal1 to Metal5 (0.48 by 0.42 um). Outside it
+# lie 44.8 um for the core ring, the I/O cells (180 um) and the seal ring
+# offset with the bond pad (140 um), which makes a die of 3070 um.
+set die_size           3070.0
+set core_origin        {364.8 362.88}
+set core_sites         4875
+set core_rows          619
+set site               CoreSite
+set track_pitch        {0.48 0.42}
+
+# Metal1 holds the cell pins and rails, so signal routes start on Metal2.
+set signal_layers      Metal2-TopMetal1
+
+# ----------------------------------------------------------------------------
+# Pad ring
+# ----------------------------------------------------------------------------
+
+# Each edge holds 30 slots of 81 um between the corners (2430 um), an 80 um
+# pad and a 1 um filler each, so that every supply pad has a filler on both
+# sides. Edges are listed from their start: west to east for north and south,
+# south to north for west and east. A dot is an empty slot, a supply pad is
+# named by its net, and a signal pad by the port that it serves.
+set pad_offset         140.0
+set pad_depth          180.0
+set pad_pitch          81.0
+set pad_first          321.0
+
+set pads(IO_WEST) {
+  drive_g1[6] sample_g1[2] drive_g1[5] drive_g1[4] sample_g1[1] drive_g1[3]
+  drive_g1[2] sample_g1[0] drive_g1[1] drive_g1[0] IOVDD IOVSS VSS rclk_w
+  fclk_w VDD sample_g0[3] drive_g0[7] drive_g0[6] sample_g0[2] drive_g0[5]
+  drive_g0[4] sample_g0[1] drive_g0[3] drive_g0[2] sample_g0[0] drive_g0[1]
+  drive_g0[0] IOVSS IOVDD
+}
+
+set pads(IO_EAST) {
+  drive_g3[6] sample_g3[2] drive_g3[5] drive_g3[4] sample_g3[1] drive_g3[3]
+  drive_g3[2] sample_g3[0] drive_g3[1] drive_g3[0] IOVDD IOVSS VSS rclk_e
+  fclk_e VDD sample_g2[3] drive_g2[7] drive_g2[6] sample_g2[2] drive_g2[5]
+  drive_g2[4] sample_g2[1] drive_g2[3] drive_g2[2] sample_g2[0] drive_g2[1]
+  drive_g2[0] IOVSS IOVDD
+}
+
+set pads(IO_SOUTH) {
+  drive_g1[7] sample_g1[3] . . . . . . VSS VDD . . . . clk . . . . VDD VSS .
+  . . . . . . sample_g3[3] drive_g3[7]
+}
+
+set pads(IO_NORTH) {
+  . . . . . . . . . VDD scan_en test_mode rst_n spi_sck spi_cs_n spi_mosi
+  spi_miso start halt fail VSS . . . . . . . . .
+}
+
+set supply_masters(VDD)   sg13g2_IOPadVdd
+set supply_masters(VSS)   sg13g2_IOPadVss
+set supply_masters(IOVDD) sg13g2_IOPadIOVdd
+set supply_masters(IOVSS) sg13g2_IOPadIOVss
+
+set io_fillers {
+  sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000
+  sg13g2_Filler400 sg13g2_Filler200
+}
+set bond_pad           bondpad_70x70
+set bond_pad_offset    {5.0 -70.0}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Vector SRAMs stand 120 um in from the west and east core edges, which leaves
+# 80 um of rows beside them for the pad registers, and flush with the north
+# and south edges. Fail-log SRAMs stand back to back across the middle of the
+# band, 20 um apart, centred under the vector SRAMs. Origins are snapped to
+# the site width and the row grid. North macros face down (R0), south ones up
+# (MX), and each fail-log faces its own group.
+set macro_halo         40.0
+
+#   instance                              orientation  x        y
+set macros {
+  *u_group0.u_mem_vector.u_sram           R0            484.80  2075.22
+  *u_group2.u_mem_vector.u_sram           R0           1800.48  2075.22
+  *u_group1.u_mem_vector.u_sram           MX            484.80   362.88
+  *u_group3.u_mem_vector.u_sram           MX           1800.48   362.88
+  *u_group0.u_mem_faillog.u_sram          MX            666.72  1542.24
+  *u_group2.u_mem_faillog.u_sram          MX           1986.72  1542.24
+  *u_group1.u_mem_faillog.u_sram          R0            666.72  1330.56
+  *u_group3.u_mem_faillog.u_sram          R0           1986.72  1330.56
+}
+
+# Registers of the channel pads and the test clock muxes sit beside their
+# pads. The SPI port's registers fill the north gap, and the gate enable
+# registers and the core reset synchronizer sit with the root gates. The
+# BIST controller is left to the placer: held in the north gap, its buses to
+# the eight SRAMs overfilled the gap's mouth at global route. The placer
+# treats a region as a fence, which keeps every other cell out, so the root
+# region is kept to the size of its few members.
+set pad_register_ports {^(drive|sample)_g[0-3]\[}
+set clock_mux_cells    *u_clk_rst.u_mux_*
+set clock_mux_input    A0
+
+#   region       x0       y0       x1       y1       members
+set regions {
+  north_gap    {1309.28 2035.22 1760.48 2702.70}  {*u_spi.*}
+  clock_root   {1415.04  362.88 1574.88  404.46}  {*u_clk_rst.*enable_q*
+                                                   *u_clk_rst.u_reset_core.*}
+}
+
+# Root clock gates sit in one row just above the clk pad, so that the
+# ungated clock, which runs at idle, stays a few tens of microns long.
+set root_gates         *u_clk_rst.*
+set root_gate_masters  {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set root_gate_row      2
+set root_gate_pitch    9.6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+#   flop              scan twin
+set scan_twins {
+  sg13g2_dfrbp_1      sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2      sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1     sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2     sg13g2_sdfrbpq_2
+}
+set scan_masters {
+  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+  sg13g2_sdfbbp_1
+}
+set scan_gate_masters  {sg13g2_slgcp_1}
+set scan_chains        8
+set scan_main_clock    clk
+set scan_enable_port   scan_en
+set scan_mode_port     test_mode
+set scan_out_net       u_core.scan_out
+set lockup_master      sg13g2_dllrq_1
+set tie_high_master    sg13g2_tiehi
+set tie_low_master     sg13g2_tielo
+set scan_mux_master    sg13g2_mux2_1
+set buffer_masters     {sg13g2_buf_* sg13g2_inv_*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The ring (two nets of 15 um, 5 um apart, 4 um off the core) takes 39 um of
+# the 44.8 um between core and pads. Straps of 6 um on TopMetal1 and
+# TopMetal2 repeat every 20 rows.
+set ring_width         15.0
+set ring_spacing       5.0
+set ring_offset        4.0
+set rail_width         0.44
+set strap_width        6.0
+set strap_pitch        75.6
+set strap_offset       13.6
+set sram_strap_width   2.0
+set sram_strap_pitch   40.0
+set sram_strap_offset  10.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Cells take about a fifth of the free rows, so they are held to 60 %
+# locally and the rest stays free rather than spreading them thin.
+set place_density      0.60
+set path_report_count  10
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+set utilization_range  {48.0 58.0}
+set chain_spread       2
+set top_signal_layer   TopMetal1
+set top_supply_layer   TopMetal2
