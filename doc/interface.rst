@@ -614,13 +614,20 @@ listed in the following table. Writes to them follow the busy rule.
 +--------+------------+------+-------------------------------------------------+
 
 A write of a value outside a register's range is stored as given; a ``TAP``
-of 0 acts as 1. Any other address is ``BAD``.
+of 0 acts as 1 and one above ``D`` acts as ``D``. A write to a read-only
+register, and any other address, is ``BAD``. A ``COMMAND`` write that asks
+for BIST when BIST may not start, or for a soft reset during or together with
+BIST, is refused whole with ``BUSY``, and so is a ``BIST_WORDS`` write during
+BIST. ``STATUS[17]`` and ``STATUS[18]`` are set once the side's FIFO is being
+read, a few cycles after its enable bit is set.
 
 8 Resets
 ========
 
 Every clock domain is reset by ``rst_n`` low, asserted at once and released
-through its own synchronizer. The table lists what a reset of one domain
+through its own synchronizer. ``rst_n`` must stay low for at least 4 cycles of
+``clk``. In scan test (``test_mode`` high) every synchronized reset is held
+inactive. The table lists what a reset of one domain
 alone does.
 
 +--------------------+--------------------------------------------------------+
