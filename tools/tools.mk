@@ -27,3 +27,14 @@ PLACER_OPTIONS := -random_seed 1
 
 SIM            := poppy sim
 EQUIV          := eqcheck --config
+# ----------------------------------------------------------------------------
+# Simulator runs of the project's own benches
+# ----------------------------------------------------------------------------
+
+SIM_THREADS    := 4
+
+# $(call sim_bench,TOP,FILE_LIST,SOURCES,SEED) runs a bench in four states
+# with the kit's cell models. Their timing is left out, so that a netlist
+# runs from X, and FUNCTIONAL selects the plain model of the SRAMs.
+sim_bench       = $(SIM) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+                  -nospecify +define+FUNCTIONAL -f $(2) $(3) --top $(1) --seed $(4)
