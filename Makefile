@@ -126,3 +126,72 @@ ci: $(BUILD)/global.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Reset check
+# ----------------------------------------------------------------------------
+
+CHECKS          := build/checks
+RESET_BENCH     := scripts/reset_check/reset_tb.sv
+RESET_MODELS    := scripts/reset_check/kit_models.f
+RESET_NETLIST   ?= $(BUILD)/synth.v
+RESET_PATCH     := tests/cases/reset_miso_no_reset.patch
+RESET_BAD_RTL   := $(patsubst $(RTL_DIR)/%,$(CHECKS)/reset_bad/$(RTL_DIR)/%,$(RTL_FILES))
+RESET_SEED      ?= 1
+
+.PHONY: reset_check reset_check_rtl reset_check_netlist reset_check_bad
+
+reset_check: reset_check_rtl reset_check_netlist
+
+reset_check_rtl:
+	@mkdir -p $(CHECKS)
+	$(call sim_bench,reset_tb,$(RESET_MODELS),$(RTL_FILES) $(RESET_BENCH),$(RESET_SEED)) \
+	  2>&1 | tee $(CHECKS)/reset_rtl.log
+	@grep -q "^RESET CHECK PASS" $(CHECKS)/reset_rtl.log
+
+reset_check_netlist: $(RESET_NETLIST)
+	@mkdir -p $(CHECKS)
+	$(call sim_bench,reset_tb,$(RESET_MODELS),$(RESET_NETLIST) $(RESET_BENCH),$(RESET_SEED)) \
+	  2>&1 | tee $(CHECKS)/reset_netlist.log
+	@grep -q "^RESET CHECK PASS" $(CHECKS)/reset_netlist.log
+
+# A copy of the RTL whose SPI output register has lost its reset must fail
+# the check on spi_miso.
+reset_check_bad:
+	rm -rf $(CHECKS)/reset_bad
+	mkdir -p $(CHECKS)/reset_bad
+	cp -r $(RTL_DIR) $(CHECKS)/reset_bad/
+	patch -s -p1 -d $(CHECKS)/reset_bad < $(RESET_PATCH)
+	! $(call sim_bench,reset_tb,$(RESET_MODELS),$(RESET_BAD_RTL) $(RESET_BENCH),$(RESET_SEED)) \
+	  > $(CHECKS)/reset_bad.log 2>&1
+	grep "^reset_tb: spi_miso unknown" $(CHECKS)/reset_bad.log
+	grep "^RESET CHECK FAIL" $(CHECKS)/reset_bad.log
+
+# ----------------------------------------------------------------------------
+# Gating share
+# ----------------------------------------------------------------------------
+
+KIT_REF         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GATING_NETLIST  ?= $(BUILD)/synth.v
+GATING_PHYSICAL := bondpad_* sg13g2_Filler* sg13g2_Corner
+GATING_LIBS     := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib \
+                   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: gating_share gating_share_bad
+
+gating_share: $(GATING_NETLIST)
+	@mkdir -p $(CHECKS)
+	tclsh scripts/gating_share.tcl -physical "$(GATING_PHYSICAL)" $(GATING_NETLIST) $(GATING_LIBS) \
+	  | tee $(CHECKS)/gating_share.txt
+
+# Too few gated flops must give 1, and a netlist line that cannot be read 2.
+gating_share_bad:
+	@mkdir -p $(CHECKS)
+	status=0; tclsh scripts/gating_share.tcl tests/cases/gating_few_gated.v $(GATING_LIBS) \
+	  > $(CHECKS)/gating_few_gated.txt || status=$$?; test $$status -eq 1
+	grep "^GATING SHARE FAIL: 37.5%" $(CHECKS)/gating_few_gated.txt
+	status=0; tclsh scripts/gating_share.tcl tests/cases/gating_malformed.v $(GATING_LIBS) \
+	  > $(CHECKS)/gating_malformed.txt || status=$$?; test $$status -eq 2
+	grep "^GATING SHARE FAIL: cannot check" $(CHECKS)/gating_malformed.txt
