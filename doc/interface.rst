@@ -21,7 +21,7 @@ built-in self test (BIST) checks all eight memories.
 
 This document specifies what is seen at the pins and in the registers. All
 cycle numbers count rising edges of the core clock ``clk``. ``D`` stands for
-the sizing parameter ``REALIGN_DEPTH`` (16 in this design).
+the sizing parameter ``REALIGN_DEPTH`` (24 in this design).
 
 2 Pins
 ======
@@ -293,7 +293,7 @@ at the pins as the edge of the target's drive codes minus ``d_m + TAP``, where
 The check bits are an extended Hamming code over the 56 data bits. Data bit
 ``j`` (line bit ``j``) takes code position ``p(j)``, the ``(j+1)``-th number
 in 1, 2, 3, ... that is not a power of two (so ``p(0)=3``, ``p(1)=5``,
-``p(55)=63``). Check bit ``i`` (0 to 6, line bit ``56+i``) is the XOR of the
+``p(55)=62``). Check bit ``i`` (0 to 6, line bit ``56+i``) is the XOR of the
 data bits whose position has bit ``i`` set. Check bit 7 (line bit 63) is the
 XOR of the other 63 bits. On a read, the syndrome ``s`` is the XOR of the
 recomputed and stored check bits 0 to 6, and ``e`` the XOR of all 64 bits:
@@ -375,7 +375,8 @@ start that arrives during it is pending until it completes (section 4.1).
 ------------
 
 ``fail`` is high when any group has a nonzero fail count. It is registered on
-``clk`` and cleared by the start of the groups concerned. It is an
+``clk`` and falls at the start of the groups concerned, one cycle before
+their first vector. It is an
 asynchronous output.
 
 5 Compare
@@ -450,8 +451,9 @@ one record into the fail log, at the next free address from 0:
 | 3:0    | fail bit of each channel, channel c at bit c      |
 +--------+---------------------------------------------------+
 
-After 512 records the log is full: ``LOG_COUNT`` stays 512, the bit
-``log_overflow`` is set, and the counters go on.
+After 512 records the log is full: ``LOG_COUNT`` stays 512, the next
+failing vector sets ``log_overflow`` (its record is lost), and the counters go
+on.
 
 6 Memories and BIST
 ===================
@@ -551,7 +553,10 @@ following table.
 | 4    | BAD       | unknown command, or an address outside the range           |
 +------+-----------+------------------------------------------------------------+
 
-Read data is 0 unless the read status is ``OK``.
+Read data is 0 unless the read status is ``OK``. An unknown command is
+answered ``BAD`` in bits 3:0 of its own frame and has no effect. The first
+frame after ``rst_n`` reports ``NONE`` in bits 7:4. A ``COMMAND.start`` write
+during BIST is answered ``OK`` and ignored.
 
 7.4 Registers
 -------------

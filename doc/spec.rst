@@ -79,10 +79,11 @@ The common units of seq_core are listed in the following table.
 SRAMs, clock gates, clock muxes and synchronizers are instantiated only
 through the wrappers mem_vector, mem_faillog, clock_gate, clock_mux, sync_bit
 and reset_sync, and the pads through pad wrappers in ixworth_seq.
-REALIGN_DEPTH is 16 (written D below), inside the accepted range of 12 to 24.
-It may be moved within that range at the first synthesis to bring the cell
-count nearest the planned 31,000, as long as it still covers the TAP that
-section 2.3 derives.
+REALIGN_DEPTH is 24 (written D below), the top of the accepted range of 12
+to 24. The first synthesis and placement at the planned 16 gave about 23,000
+placed cells, so the largest depth comes nearest the planned 31,000 (the
+record is in the runs folder). It also covers the TAP that section 2.3
+derives with the most room for the card's round trip.
 
 1.2 Targets
 -----------
@@ -184,7 +185,7 @@ when it fails. After its last vector a group drains for D + 4 cycles, which
 covers the largest TAP, the compare and the log write.
 
 With FIFO_OFFSET at its reset value of 8, the FIFO crossing takes 8 or 9
-cycles of TAP. A D of 16 thus leaves about 7 cycles (80 ns) for the round trip
+cycles of TAP. A D of 24 thus leaves about 15 cycles (170 ns) for the round trip
 from the output register through the pads and the card to the capture flop.
 The calibration can raise a group's offset to 13, so the groups' round trips
 may differ by up to 5 cycles.

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module seq_core #(
-  parameter int REALIGN_DEPTH = 16
+  parameter int REALIGN_DEPTH = 24
 ) (
   input  logic       clk,
   input  logic       rst_n,

@@ -5,7 +5,7 @@
 module seq_group
   import seq_pkg::*;
 #(
-  parameter int REALIGN_DEPTH = 16
+  parameter int REALIGN_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
