@@ -57,9 +57,10 @@
     "top": "ixworth_tb",
     "files": [
       "model/seq_model.sv",
-      "tb/spi_host.sv",
       "tb/pin_device.sv",
+      "tb/bench_pkg.sv",
       "tb/pin_card.sv",
+      "tb/spi_host.sv",
       "tb/ixworth_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,9 @@
+// ============================================================================
+// bench.f    testbench sources in compile order
+// ============================================================================
+model/seq_model.sv
+tb/pin_device.sv
+tb/bench_pkg.sv
+tb/pin_card.sv
+tb/spi_host.sv
+tb/ixworth_tb.sv
