@@ -71,6 +71,7 @@ set_layout_estimate -no_port_buffers
 # a test enable, which the scan step ties to scan_en. A gate serves at most
 # 16 flops, two leaf buffers at the kit's fanout limit of 8.
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 3 -max_bits 16
+set_reset_inputs rst_n
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -84,7 +85,6 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # constraints bound rst_n as an asynchronous pin and leave test_mode static,
 # which makes every synchronized reset untimed here, so synthesis alone
 # times both against clk. The netlist is proved equal to the RTL afterwards.
-set_reset_inputs rst_n
 unset_path_exceptions -from [get_ports rst_n]
 set_input_delay 0 -clock clk [get_ports {rst_n test_mode}]
 
