@@ -177,10 +177,14 @@ module spi_regs
                          draining,
                          running};
 
+  logic [127:0] timeset_table;
+
+  assign timeset_table = cfg_timeset[register_group];
+
   always_comb begin
     group_value = '0;
     if (timeset_register) begin
-      group_value[7:0] = cfg_timeset[register_group][8*timeset_index +: 8];
+      group_value[7:0] = timeset_table[8*timeset_index +: 8];
     end else begin
       case (register_offset)
         GR_START_ADDR   : group_value[10:0] = cfg_start_addr[register_group];
@@ -409,7 +413,15 @@ module spi_regs
       end
     end else if (group_write) begin
       if (timeset_register) begin
-        cfg_timeset[register_group][8*timeset_index +: 8] <= data_q[7:0];
+        // Constant slices only: a write at two run-time indexes was read
+        // differently by one of the netlist tools.
+        for (int group = 0; group < 4; group++) begin
+          for (int entry = 0; entry < 16; entry++) begin
+            if (register_group == 2'(group) && timeset_index == 4'(entry)) begin
+              cfg_timeset[group][8*entry +: 8] <= data_q[7:0];
+            end
+          end
+        end
       end else if (register_offset == GR_START_ADDR) begin
         cfg_start_addr[register_group] <= data_q[10:0];
       end else if (register_offset == GR_TAP) begin
