@@ -444,10 +444,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
   }
-  # The last flop reaches the drive pad through at most a few gates.
+  # The last flop reaches the drive pad through the test-mode multiplexer
+  # and the buffers or inverter pairs that timing repair put in front of it.
   set reached 0
   set front [list $net]
-  for {set depth 0} {$depth < 4 && !$reached && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 8 && !$reached && $net ne "NULL"} {incr depth} {
     set next {}
     foreach n $front {
       foreach iterm [$n getITerms] {
