@@ -206,7 +206,12 @@ line. For example, ``JMP t`` at ``a`` with ``JMP u`` at ``a+1`` runs ``a``,
 ``a+1``, ``t``, ``u``, ``u+1``. ``LBEG`` in a delay slot loads its start
 address with its own address plus one. A ``RPT`` line in a delay slot is
 repeated as usual. An ``MWAIT`` or ``HALT`` in a delay slot acts from the
-cycle in which it is decoded.
+cycle in which it is decoded. The delay slot of a ``HALT`` runs under its own
+opcode before the group parks: a ``RPT`` there repeats and an ``MWAIT`` waits,
+and the group parks when that line ends. Loop counters, their start addresses
+and the return address are not cleared by a reset or a start, so an ``LEND``
+or ``RET`` must follow the ``LBEG`` or ``CALL`` that loads it in the same
+run; otherwise the next address is undefined.
 
 3.4 Vector output
 -----------------
@@ -245,9 +250,10 @@ The sync unit decides, in every cycle, for each waiting group:
   agreement. The taking-part groups branch together in the cycle in which
   all of them wait and all of them report a match. They time out together in
   the cycle in which all of them wait, one or more of them has reached its
-  timeout, and they do not all match. A match and a timeout in the same cycle
-  give a match.
+  timeout, and they do not all match.
 - A group whose bit is clear decides alone, on its own match and timeout.
+
+In either case a match and a timeout in the same cycle give a match.
 
 A group's timeout counts the cycles from the cycle in which it starts to
 wait. With a timeout of ``T`` and no match, the wait vector is output exactly
@@ -475,7 +481,7 @@ read 0 down) of all eight memories at once, on addresses 0 to
 every group is parked, no start is pending and no access is in progress;
 otherwise the write is refused with ``BUSY``. While it runs, the start pin
 and ``COMMAND.start`` are ignored and memory accesses are refused. It ends
-with ``STATUS.bist_done`` set, each memory's result in ``BIST_RESULT``, and
+with ``STATUS.bist_done`` set (a new BIST clears it when it starts), each memory's result in ``BIST_RESULT``, and
 every tested word 0. Programs must be loaded again afterwards.
 
 7 SPI port

@@ -132,6 +132,7 @@ module ixworth_tb;
   longint     halt_search_until  = 0;
 
   // fail pin and forwarded clocks
+  bit         fail_rest          = 1'b0;
   bit         fail_expected      = 1'b0;
   longint     fail_changed       = 0;
   longint     fclk_window_start  = -1;
@@ -262,8 +263,9 @@ module ixworth_tb;
     end
 
     // A start may clear the fail pin before its first vector, so the check
-    // rests while one is due.
-    if (model.start_edge >= 0 || start_search) fail_changed = t;
+    // rests while one is due. It also rests while fail_rest is set, around a
+    // register write whose effect the model cannot place to the cycle.
+    if (model.start_edge >= 0 || start_search || fail_rest) fail_changed = t;
     if (model.fail_pin() != fail_expected) begin
       fail_expected = model.fail_pin();
       fail_changed  = t;
@@ -333,11 +335,6 @@ module ixworth_tb;
   task automatic reg_read(input bit [15:0] address, output bit [31:0] value);
     wait_for(spi.post(spi.make(CMD_REG_READ, address, 64'd0, $sformatf("register %04h", address))));
     value = spi.last_read_data[31:0];
-  endtask
-
-  task automatic line_read(input int g, input int address, output bit [63:0] word);
-    wait_for(spi.post(spi.make(CMD_VEC_READ + 8'(g), 16'(address), 64'd0, "line read")));
-    word = spi.last_read_data;
   endtask
 
   // a bit of the last posted frame
@@ -608,7 +605,19 @@ module ixworth_tb;
     if (cycles != MATCH_LATENCY) fail_now($sformatf("match-wait latency %0d cycles at the pins", cycles));
   endfunction
 
+  // first vector on a cycle that is a multiple of 256
+  task automatic start_aligned(output longint origin);
+    do @(negedge clk); while (((cycle + 1 + START_LATENCY) % 256) != 0);
+    origin = cycle;
+    start  = 1'b1;
+    model.pin_start(cycle + 1);
+    repeat (3) @(negedge clk);
+    start = 1'b0;
+    wait_parked();
+  endtask
+
   task automatic run_match_wait();
+    bit [3:0]  sync_masks [2];
     longint    origin;
     bit [7:0]  second_value;
     bit [7:0]  wait_codes;
@@ -668,14 +677,7 @@ module ixworth_tb;
     spi.reg_write(REG_CONTROL, 32'h0000_0FF3);
     settle();
 
-    // first vector on a cycle that is a multiple of 256
-    do @(negedge clk); while (((cycle + 1 + START_LATENCY) % 256) != 0);
-    origin = cycle;
-    start  = 1'b1;
-    model.pin_start(cycle + 1);
-    repeat (3) @(negedge clk);
-    start = 1'b0;
-    wait_parked();
+    start_aligned(origin);
     expand_pins(16'h4411, 8'd0, target_codes, compare, expected);
     foreach (wait_pins[g]) wait_pins[g] = line_source::value_pins(g, 8'h50);
     note_wait(measure_wait(4'b1111, ALL_OFF, wait_pins, target_codes, origin + 10, cycle));
@@ -685,6 +687,44 @@ module ixworth_tb;
     end
     spi.check_counts(0);
     settle();
+
+    // Groups 0 and 1 now see a steady 0, so a wait for 0 matches at once
+    // and a wait for 15 never does. The waits follow a repeat, and a wait
+    // that times out has another one in its delay slot.
+    set_device(0, DEVICE_FIXED);
+    set_device(1, DEVICE_FIXED);
+    for (int g = 0; g < GROUPS; g++) begin
+      spi.line_write(g, 64, make_line(16'h4410));
+      spi.line_write(g, 65, make_line(16'h4401, OP_RPT, 32'd2));
+      spi.line_write(g, 66, make_line(line_source::value_pins(g, 8'h10), OP_MWAIT, wait_operand(70, 0)));
+      spi.line_write(g, 67, make_line(16'h4411));
+      spi.line_write(g, 68, make_line(16'h4400, OP_JMP, 32'd70));
+      spi.line_write(g, 69, make_line(16'h4401));
+      spi.line_write(g, 70, make_line(line_source::value_pins(g, 8'hFF), OP_MWAIT, wait_operand(73, 5)));
+      spi.line_write(g, 71, make_line(line_source::value_pins(g, 8'h60), OP_MWAIT, wait_operand(74, 0)));
+      spi.line_write(g, 72, make_line(16'h4410));
+      spi.line_write(g, 73, make_line(16'h4400, OP_HALT));
+      spi.line_write(g, 74, make_line(16'h4411));
+      spi.line_write(g, 75, make_line(16'h4401, OP_HALT));
+      spi.line_write(g, 76, make_line(16'h4410));
+      spi.reg_write(group_register(g, REG_START_ADDR), 64);
+    end
+
+    // group 3 outside the agreement, then groups 1 and 2
+    sync_masks = '{4'b0111, 4'b1001};
+    foreach (sync_masks[burst]) begin
+      spi.reg_write(REG_CONTROL, {20'd0, sync_masks[burst], 8'hF3});
+      settle();
+      start_aligned(origin);
+      for (int g = 0; g < GROUPS; g++) begin
+        if (model.group[g].match_count != 2 || model.group[g].timeout_count != 1) begin
+          fail_now($sformatf("group %0d ended its waits otherwise in burst %0d", g, burst));
+        end
+        spi.check_gstatus(g);
+        spi.check_counts(g);
+      end
+      settle();
+    end
     $display("FIGURE match_wait_cycles %0d", match_wait_figure);
   endtask
 
@@ -692,7 +732,45 @@ module ixworth_tb;
   // Loops, calls and delay slots
   // ==========================================================================
 
+  function automatic bit [7:0] timeset_value(int g, int entry);
+    return 8'((16 * g + entry) * 37 + 11);
+  endfunction
+
+  // Every line drives 1 on all channels with its own timeset, so the drive
+  // codes show the path through the loops and every entry of the table.
+  function automatic void load_loop_nest(int g, int base, int counter [4], int count [4]);
+    bit [3:0]  opcode [18];
+    bit [31:0] operand [18];
+    foreach (opcode[i]) begin
+      opcode[i]  = OP_VEC;
+      operand[i] = 32'd0;
+    end
+    opcode[0]   = OP_LBEG;
+    operand[0]  = loop_operand(counter[0], count[0]);
+    opcode[2]   = OP_LBEG;
+    operand[2]  = loop_operand(counter[1], count[1]);
+    opcode[4]   = OP_LBEG;
+    operand[4]  = loop_operand(counter[2], count[2]);
+    opcode[6]   = OP_LEND;
+    operand[6]  = loop_operand(counter[2], 0);
+    opcode[8]   = OP_LEND;
+    operand[8]  = loop_operand(counter[1], 0);
+    opcode[10]  = OP_LBEG;
+    operand[10] = loop_operand(counter[3], count[3]);
+    opcode[12]  = OP_LEND;
+    operand[12] = loop_operand(counter[3], 0);
+    opcode[14]  = OP_LEND;
+    operand[14] = loop_operand(counter[0], 0);
+    opcode[16]  = OP_HALT;
+    for (int i = 0; i < 18; i++) begin
+      spi.line_write(g, base + i, make_line(16'h1111, opcode[i], operand[i], 4'(i % 16)));
+    end
+  endfunction
+
   task automatic run_loops();
+    int counter [4];
+    int count [GROUPS][4];
+
     spi.reg_write(REG_CONTROL, 32'h0000_00F0);
     for (int g = 0; g < GROUPS; g++) begin
       spi.reg_write(group_register(g, REG_TIMESET + 1), 32'h0000_00E4);
@@ -786,40 +864,71 @@ module ixworth_tb;
     spi.check_counts(3);
     spi.check_status();
     settle();
+
+    // A value of its own in every timeset entry. The first entry is written
+    // again at the end, so that each entry sees a later write elsewhere.
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int t = 0; t < 16; t++) spi.reg_write(group_register(g, REG_TIMESET + 16'(t)), timeset_value(g, t));
+    end
+    spi.reg_write(group_register(0, REG_TIMESET), timeset_value(0, 0));
+
+    // nested loops on all four counters in every group, in a different
+    // order each, with several hundred passes in group 2
+    count[0] = '{1, 2, 1, 2};
+    count[1] = '{2, 1, 2, 1};
+    count[2] = '{1, 300, 0, 3};
+    count[3] = '{1, 2, 3, 2};
+    for (int g = 0; g < GROUPS; g++) begin
+      foreach (counter[k]) counter[k] = (g + k) % 4;
+      load_loop_nest(g, 200, counter, count[g]);
+      spi.reg_write(group_register(g, REG_START_ADDR), 200);
+    end
+    spi.reg_write(REG_CONTROL, 32'h0000_00F0);
+    settle();
+    pulse_start();
+    wait_parked();
+    for (int g = 0; g < GROUPS; g++) begin
+      spi.check_counts(g);
+      spi.check_gstatus(g);
+    end
+    spi.reg_expect(group_register(3, REG_TIMESET + 7), timeset_value(3, 7), "TIMESET 7 of group 3");
+    spi.reg_expect(group_register(0, REG_TIMESET), timeset_value(0, 0), "TIMESET 0 of group 0");
+    spi.check_status();
+    settle();
   endtask
 
   // ==========================================================================
   // SEC-DED
   // ==========================================================================
 
-  task automatic corrupt(input int g, input int address, input int first_bit, input int second_bit = -1);
+  // the stored word is the model's, which the read-back has just compared
+  function automatic void corrupt(int g, int address, int first_bit, int second_bit = -1);
     bit [63:0] word;
-    line_read(g, address, word);
+    word            = model.group[g].memory[address];
     word[first_bit] = ~word[first_bit];
     if (second_bit >= 0) word[second_bit] = ~word[second_bit];
     spi.line_write_raw(g, address, word);
-  endtask
+  endfunction
 
+  // Every counter is loaded before the loop, so a loop line that takes the
+  // wrong counter finds a count of 0 and shows at the pins.
   function automatic void load_secded();
-    spi.line_write(0, 0,  lines.line());
-    spi.line_write(0, 1,  make_line(16'h3011));
-    spi.line_write(0, 2,  lines.line());
-    spi.line_write(0, 3,  lines.line());
-    spi.line_write(0, 4,  lines.line(OP_LBEG, loop_operand(2, 2)));
-    spi.line_write(0, 5,  lines.line());
-    spi.line_write(0, 6,  lines.line(OP_LEND, loop_operand(2, 0)));
-    spi.line_write(0, 7,  lines.line());
-    spi.line_write(0, 8,  lines.line(OP_RPT, 32'd1));
-    spi.line_write(0, 9,  lines.line(OP_HALT));
-    spi.line_write(0, 10, lines.line());
-    for (int a = 0; a < 6; a++) spi.line_write(1, a, lines.line((a == 4) ? OP_HALT : OP_VEC));
-    spi.line_write(2, 0,  lines.line());
-    spi.line_write(2, 1,  lines.line(OP_JMP, 32'd10));
-    spi.line_write(2, 2,  lines.line());
-    spi.line_write(2, 10, lines.line());
-    spi.line_write(2, 11, lines.line(OP_HALT));
-    spi.line_write(2, 12, lines.line());
-    for (int a = 0; a < 4; a++) spi.line_write(3, a, lines.line((a == 2) ? OP_HALT : OP_VEC));
+    for (int g = 0; g < GROUPS; g++) begin
+      spi.reg_write(group_register(g, REG_TIMESET + 1), 32'h0000_00E4);
+      spi.reg_write(group_register(g, REG_TIMESET + 2), 32'h0000_001B);
+      for (int k = 0; k < 4; k++) spi.line_write(g, k, lines.line(OP_LBEG, loop_operand(k, 0)));
+      spi.line_write(g, 4,  lines.line());
+      spi.line_write(g, 5,  lines.line(OP_LBEG, loop_operand((g + 1) % 4, 2)));
+      spi.line_write(g, 6,  lines.line());
+      spi.line_write(g, 7,  lines.line(OP_LEND, loop_operand((g + 1) % 4, 0)));
+      spi.line_write(g, 8,  lines.line());
+      spi.line_write(g, 9,  lines.line(OP_RPT, 32'd1));
+      spi.line_write(g, 10, lines.line(OP_JMP, 32'd14));
+      spi.line_write(g, 11, lines.line());
+      spi.line_write(g, 14, lines.line());
+      spi.line_write(g, 15, lines.line(OP_HALT));
+      spi.line_write(g, 16, lines.line());
+    end
   endfunction
 
   task automatic run_secded();
@@ -828,24 +937,38 @@ module ixworth_tb;
 
     // every written line reads back with the model's check bits
     for (int g = 0; g < GROUPS; g++) begin
-      for (int a = 0; a < 13; a++) if (model.group[g].memory_known[a]) spi.line_expect(g, a);
+      for (int a = 0; a < 17; a++) if (model.group[g].memory_known[a]) spi.line_expect(g, a);
     end
 
-    // single errors in data and check bits, double errors
-    corrupt(0, 1, 3);
-    corrupt(0, 2, 58);
-    corrupt(0, 3, 63);
-    corrupt(0, 5, 40);
-    corrupt(0, 8, 25);
-    corrupt(0, 9, 23);
-    corrupt(1, 3, 0, 9);
-    corrupt(2, 1, 24);
-    corrupt(2, 11, 20);
-    corrupt(3, 1, 56, 57);
-    spi.line_expect(0, 1);
-    spi.line_expect(0, 9);
-    spi.line_expect(1, 3);
-    spi.line_expect(3, 1);
+    // Single errors in pin, timeset, opcode, operand and check bits of every
+    // group, on either the loop's LBEG or its LEND line, never both, so that
+    // a wrong counter index does not cancel out. Groups 1 and 3 then stop on
+    // a double error.
+    corrupt(0, 4, 3);
+    corrupt(0, 5, 58);
+    corrupt(0, 6, 17);
+    corrupt(0, 8, 63);
+    corrupt(0, 9, 25);
+    corrupt(0, 10, 26);
+    corrupt(0, 15, 23);
+    corrupt(1, 4, 12);
+    corrupt(1, 6, 18);
+    corrupt(1, 7, 55);
+    corrupt(1, 9, 60);
+    corrupt(1, 14, 0, 9);
+    corrupt(2, 4, 62);
+    corrupt(2, 5, 36);
+    corrupt(2, 8, 19);
+    corrupt(2, 10, 24);
+    corrupt(2, 15, 20);
+    corrupt(3, 5, 16);
+    corrupt(3, 7, 54);
+    corrupt(3, 9, 29);
+    corrupt(3, 11, 56, 57);
+    spi.line_expect(0, 8);
+    spi.line_expect(0, 15);
+    spi.line_expect(1, 14);
+    spi.line_expect(3, 11);
     settle();
 
     pulse_start();
@@ -854,8 +977,13 @@ module ixworth_tb;
       spi.reg_expect(group_register(g, REG_SEC_COUNT), {16'd0, model.group[g].sec_count}, $sformatf("SEC_COUNT %0d", g));
       spi.check_gstatus(g);
       spi.check_counts(g);
+      if (model.group[g].sec_count < 5) begin
+        fail_now($sformatf("the model counted %0d corrections in group %0d", model.group[g].sec_count, g));
+      end
     end
-    if (model.group[0].sec_count != 8 || model.group[2].sec_count != 2) fail_now("the model counted other corrections");
+    if (model.group[0].error_double || !model.group[1].error_double || model.group[2].error_double || !model.group[3].error_double) begin
+      fail_now("the model parked other groups on a double error");
+    end
     spi.check_status();
     settle();
   endtask
@@ -994,6 +1122,14 @@ module ixworth_tb;
   // Resets
   // ==========================================================================
 
+  task automatic soft_reset_running(input int g);
+    spi.write(CMD_REG_WRITE, REG_COMMAND, {32'd0, 28'(1 << g), 4'd0});
+    wait_frame_bit(100);
+    soft_search[g]    = 1'b1;
+    soft_search_until = cycle + 60;
+    wait (soft_search == 0);
+  endtask
+
   task automatic run_resets();
     spi_request request;
 
@@ -1084,14 +1220,31 @@ module ixworth_tb;
     spi.reg_expect(group_register(1, REG_TAP), 6, "TAP after a soft reset");
     spi.line_expect(1, 102);
     settle();
+
+    // groups 0 and 3 one after the other, group 2 left for the halt
+    soft_reset_running(0);
+    soft_reset_running(3);
     spi.write(CMD_REG_WRITE, REG_COMMAND, {32'd0, COMMAND_HALT});
     wait_frame_bit(100);
     halt_search       = 1'b1;
     halt_search_until = cycle + 60;
     wait_parked();
-    spi.check_counts(0);
-    spi.check_counts(1);
+    for (int g = 0; g < GROUPS; g++) begin
+      spi.check_counts(g);
+      spi.check_gstatus(g);
+    end
     settle();
+
+    // soft reset of a parked group clears its counters and the fail pin
+    if (!model.group[2].failed()) fail_now("group 2 has no fails to clear");
+    fail_rest = 1'b1;
+    spi.write(CMD_REG_WRITE, REG_COMMAND, 64'h0000_0000_0000_0040);
+    wait_frame_bit(104);
+    model.group[2].soft_reset();
+    spi.check_counts(2);
+    spi.check_gstatus(2);
+    settle();
+    fail_rest = 1'b0;
 
     // a frame that completes while the core is in reset
     @(negedge clk);
@@ -1182,6 +1335,8 @@ module ixworth_tb;
 
   task automatic run_bist();
     bit [31:0] value;
+    longint    bist_from;
+    int        polls;
     spi.reg_expect(REG_BIST_WORDS, 2047, "BIST_WORDS after reset");
     load_short_program();
     spi.line_write(0, 20, make_line(16'h4321));
@@ -1220,6 +1375,27 @@ module ixworth_tb;
     wait_parked();
     for (int g = 0; g < GROUPS; g++) spi.check_counts(g);
     spi.log_expect(2, 3);
+    settle();
+
+    // March C- makes ten accesses to each word of a single-port memory, so
+    // a test of 512 words cannot end in fewer than 5120 cycles
+    spi.line_write(1, 512, make_line(16'h2143));
+    spi.reg_write(REG_BIST_WORDS, 511);
+    spi.write(CMD_REG_WRITE, REG_COMMAND, {32'd0, COMMAND_BIST});
+    wait_frame_bit(104);
+    bist_from = cycle;
+    polls     = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      polls++;
+    end while ((value[13] || !value[14]) && polls < 30);
+    if (value[13] || !value[14] || value[15]) fail_now($sformatf("STATUS reads %08h after BIST", value));
+    if (cycle - bist_from < 10 * 512) fail_now($sformatf("BIST of 512 words ended within %0d cycles", cycle - bist_from));
+    model.bist_clear();
+    spi.reg_expect(REG_BIST_RESULT, 0, "BIST_RESULT");
+    spi.line_expect(0, 511);
+    spi.line_expect(1, 512);
+    spi.log_expect(2, 511);
     settle();
   endtask
 
