@@ -6,7 +6,7 @@ include = "signoff/ixworth_seq.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/ixworth_seq/1_synth.v"
+synth = "build/ixworth_seq/synth.v"
 def   = "build/ixworth_seq/final.def"
 gds   = "build/ixworth_seq/final.gds"
 
