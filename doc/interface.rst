@@ -408,7 +408,9 @@ at its own offset ``FIFO_OFFSET`` (3 to 13 entries, reset 8) behind the
 writer, applied when the side's FIFO starts. The sample register reads 0
 while its side is stopped or not yet started. The latency from the pins to
 the sample register is constant while the FIFO runs, whatever the phase of
-the returned clock.
+the returned clock. Until the writer has filled the entries up to a group's
+offset, the first reads after a start return levels of no defined cycle, so
+calibration and programs begin at least 16 cycles after a side starts.
 
 5.3 Tap and calibration
 -----------------------
@@ -418,7 +420,8 @@ the returned clock.
 register. A ``MARK`` line starts the group's calibration count at its own
 output edge ``d``; the count stops at the first edge ``e`` at which the
 sample register holds 1 on channel 0, and ``CAL_DELAY`` then reads ``e - d``
-(at most 63).
+(at most 63). The count also stops when the group parks; ``CAL_DELAY`` then
+keeps the count reached and ``calibration done`` stays clear.
 
 The calibration after reset is:
 

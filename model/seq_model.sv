@@ -301,6 +301,7 @@ package seq_model_pkg;
     bit [3:0]  fifo_offset;
     bit [7:0]  timeset [16];
     bit        side_running;
+    int        round_trip;
 
     // run state
     int        state;
@@ -376,6 +377,7 @@ package seq_model_pkg;
       fifo_offset   = 4'd8;
       foreach (timeset[i]) timeset[i] = 8'd0;
       side_running  = 1'b0;
+      round_trip    = 0;
       calibration_known     = 1'b1;
       clear_counters();
       park_now();
@@ -418,7 +420,8 @@ package seq_model_pkg;
     endfunction
 
     function void park_now();
-      state = PARKED;
+      state              = PARKED;
+      calibration_active = 1'b0;
       clear_fetch();
       foreach (ring[i]) ring[i] = '0;
     endfunction
@@ -492,7 +495,11 @@ package seq_model_pkg;
       bit [3:0]  expected;
       int        counter;
 
-      if (state == DRAINING && t > drain_end) state = PARKED;
+      // the calibration count stops when the group parks
+      if (state == DRAINING && t > drain_end) begin
+        state              = PARKED;
+        calibration_active = 1'b0;
+      end
       if (state != RUNNING) begin
         emit_idle(t);
         return;
@@ -632,8 +639,9 @@ package seq_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Compare stage, with the levels of cycle t - tap in the sample
-    // register after edge t
+    // Compare stage. The sample register after edge t holds the levels of
+    // cycle t - round_trip, and the compare takes the vector of cycle
+    // t - tap. Without a known round trip the two are taken as equal.
     // ------------------------------------------------------------------------
 
     function void compare_stage(longint t, bit [3:0] level);
@@ -641,15 +649,20 @@ package seq_model_pkg;
       bit [3:0] sample;
       bit [3:0] fails;
       longint   source;
+      longint   level_source;
       bit       match;
 
       ring[t % RING].level = level;
-      source = t - effective_tap();
-      match  = 1'b0;
-      sample = 4'd0;
+      source       = t - effective_tap();
+      level_source = (round_trip > 0) ? t - round_trip : source;
+      match        = 1'b0;
+      sample       = 4'd0;
+      if (level_source >= 0 && side_running) begin
+        slot = ring[level_source % RING];
+        if (slot.cycle == level_source) sample = slot.level;
+      end
       if (source >= 0) begin
         slot = ring[source % RING];
-        if (slot.cycle == source && side_running) sample = slot.level;
         if (slot.cycle == source && slot.valid) begin
           fails = slot.compare & (sample ^ slot.expected);
           if (slot.flagged) begin

@@ -221,6 +221,19 @@ package bench_pkg;
       reg_expect(group_register(g, REG_GSTATUS), model.group[g].gstatus(), $sformatf("GSTATUS %0d", g));
     endfunction
 
+    // every group register but the timesets
+    function void check_group(int g);
+      seq_group_model group;
+      group = model.group[g];
+      reg_expect(group_register(g, REG_START_ADDR), {21'd0, group.start_address}, $sformatf("START_ADDR %0d", g));
+      reg_expect(group_register(g, REG_TAP), {27'd0, group.tap}, $sformatf("TAP %0d", g));
+      reg_expect(group_register(g, REG_FIFO_OFFSET), {28'd0, group.fifo_offset}, $sformatf("FIFO_OFFSET %0d", g));
+      check_gstatus(g);
+      check_counts(g);
+      reg_expect(group_register(g, REG_SEC_COUNT), {16'd0, group.sec_count}, $sformatf("SEC_COUNT %0d", g));
+      reg_expect(group_register(g, REG_CAL_DELAY), {26'd0, group.cal_delay}, $sformatf("CAL_DELAY %0d", g));
+    endfunction
+
     function void check_status();
       reg_expect(REG_STATUS, model.status(), "STATUS");
     endfunction

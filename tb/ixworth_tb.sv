@@ -140,6 +140,7 @@ module ixworth_tb;
   int         fclk_e_edges       = 0;
 
   int         match_wait_figure  = 0;
+  int         soft_wait_hits     = 0;
   bit         trace              = 1'b0;
 
   // ==========================================================================
@@ -223,6 +224,7 @@ module ixworth_tb;
     // drives a channel
     foreach (seen[g]) begin
       if (soft_search[g] && model.group[g].state == RUNNING && seen[g] == ALL_OFF) begin
+        if (decodes_wait(g)) soft_wait_hits++;
         model.group[g].soft_reset();
         soft_search[g] = 1'b0;
       end
@@ -281,6 +283,13 @@ module ixworth_tb;
       end
       fclk_window_start = -1;
     end
+  endfunction
+
+  // the line that the group would decode in this cycle is a wait
+  function automatic bit decodes_wait(int g);
+    seq_group_model group;
+    group = model.group[g];
+    return group.mode == MODE_DECODE && group.halt_stage != 2 && group.memory[group.current][23:20] == OP_MWAIT;
   endfunction
 
   // The first vector of group 0 tells which content of line 0 it ran
@@ -421,7 +430,10 @@ module ixworth_tb;
     int        delay [GROUPS];
     int        largest;
     bit        moved;
-    foreach (delay[g]) model.group[g].calibration_known = 1'b0;
+    foreach (delay[g]) begin
+      model.group[g].calibration_known = 1'b0;
+      model.group[g].round_trip        = 0;
+    end
     if (model.side_enable != 0) spi.reg_write(REG_CONTROL, 32'h0000_00F0);
     for (int g = 0; g < GROUPS; g++) begin
       if (model.group[g].fifo_offset != 8) spi.reg_write(group_register(g, REG_FIFO_OFFSET), 8);
@@ -458,7 +470,10 @@ module ixworth_tb;
       spi.reg_write(REG_CONTROL, 32'h0000_00F3);
     end
     for (int g = 0; g < GROUPS; g++) spi.reg_write(group_register(g, REG_TAP), largest);
-    foreach (delay[g]) model.group[g].calibration_known = 1'b1;
+    foreach (delay[g]) begin
+      model.group[g].calibration_known = 1'b1;
+      model.group[g].round_trip        = largest;
+    end
     common_tap = largest;
 
     // the offsets must bring every group to the common tap
@@ -640,6 +655,7 @@ module ixworth_tb;
       spi.line_write(g, 15, make_line(16'h4401));
     end
     spi.reg_write(REG_CONTROL, 32'h0000_0EF3);
+    spi.reg_expect(REG_CONTROL, 32'h0000_0EF3, "CONTROL");
     settle();
     clear_spans();
     origin = cycle;
@@ -891,8 +907,12 @@ module ixworth_tb;
       spi.check_counts(g);
       spi.check_gstatus(g);
     end
-    spi.reg_expect(group_register(3, REG_TIMESET + 7), timeset_value(3, 7), "TIMESET 7 of group 3");
-    spi.reg_expect(group_register(0, REG_TIMESET), timeset_value(0, 0), "TIMESET 0 of group 0");
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int t = 0; t < 16; t++) begin
+        spi.reg_expect(group_register(g, REG_TIMESET + 16'(t)), timeset_value(g, t),
+                       $sformatf("TIMESET %0d of group %0d", t, g));
+      end
+    end
     spi.check_status();
     settle();
   endtask
@@ -929,6 +949,22 @@ module ixworth_tb;
       spi.line_write(g, 15, lines.line(OP_HALT));
       spi.line_write(g, 16, lines.line());
     end
+  endfunction
+
+  // A loop whose body fails on one to four channels and holds two lines
+  // with a corrected error, besides the corrected LBEG line
+  function automatic void load_counts(int g, int base, int passes);
+    bit [1:0] counter;
+    counter = 2'((g + 2) % 4);
+    spi.line_write_raw(g, base, encode_line(make_line(16'h2222, OP_LBEG, loop_operand(counter, passes - 1))) ^
+                                (64'd1 << (4 + g)));
+    spi.line_write_raw(g, base + 1, encode_line(make_line(16'h3333)) ^ (64'd1 << (40 + g)));
+    spi.line_write(g, base + 2, make_line(16'h3332));
+    spi.line_write_raw(g, base + 3, encode_line(make_line(16'h3322, OP_LEND, loop_operand(counter, 0))) ^
+                                    (64'd1 << (57 + g)));
+    spi.line_write(g, base + 4, make_line(16'h3222));
+    spi.line_write(g, base + 5, make_line(16'h2222, OP_HALT));
+    spi.line_write(g, base + 6, make_line(16'h2222));
   endfunction
 
   task automatic run_secded();
@@ -983,6 +1019,26 @@ module ixworth_tb;
     end
     if (model.group[0].error_double || !model.group[1].error_double || model.group[2].error_double || !model.group[3].error_double) begin
       fail_now("the model parked other groups on a double error");
+    end
+    spi.check_status();
+    settle();
+
+    // counts past eleven bits, then every group register and fail-log
+    // records read back
+    for (int g = 0; g < GROUPS; g++) begin
+      load_counts(g, 400 + 37 * g, 700 + 301 * g);
+      spi.reg_write(group_register(g, REG_START_ADDR), 400 + 37 * g);
+      spi.reg_write(group_register(g, REG_TAP), 3 + 6 * g);
+      spi.reg_write(group_register(g, REG_FIFO_OFFSET), 3 + 3 * g);
+    end
+    settle();
+    pulse_start();
+    wait_parked();
+    for (int g = 0; g < GROUPS; g++) begin
+      spi.check_group(g);
+      spi.log_expect(g, 0);
+      spi.log_expect(g, 1);
+      spi.log_expect(g, LOG_RECORDS - 1);
     end
     spi.check_status();
     settle();
@@ -1246,6 +1302,49 @@ module ixworth_tb;
     settle();
     fail_rest = 1'b0;
 
+    // Soft resets of group 0 at eleven successive phases of an eleven-cycle
+    // loop, so that one of them meets the decode of a wait. That wait must
+    // not begin, and GSTATUS reads 0. The timeout of 6 outlasts the cycles
+    // in which the group clock still runs after the reset.
+    spi.line_write(0, 300, make_line(16'h4441, OP_LBEG, loop_operand(1, 2000)));
+    spi.line_write(0, 301, make_line(16'h3441, OP_MWAIT, wait_operand(0, 6)));
+    spi.line_write(0, 302, make_line(16'h4440));
+    spi.line_write(0, 303, make_line(16'h4441, OP_LEND, loop_operand(1, 0)));
+    spi.line_write(0, 304, make_line(16'h4440));
+    spi.line_write(0, 320, make_line(16'h4441, OP_RPT, 32'd20));
+    spi.line_write(0, 321, make_line(16'h4440, OP_HALT));
+    spi.line_write(0, 322, make_line(16'h4441));
+    spi.reg_write(group_register(0, REG_START_ADDR), 300);
+    spi.reg_write(REG_CONTROL, 32'h0000_0010);
+    settle();
+    soft_wait_hits = 0;
+    for (int trial = 0; trial < 11; trial++) begin
+      pulse_start();
+      repeat (40 + trial) @(negedge clk);
+      soft_reset_running(0);
+      spi.check_gstatus(0);
+    end
+    spi.check_counts(0);
+    settle();
+    $display("soft resets at the decode of a wait: %0d of 11", soft_wait_hits);
+    if (soft_wait_hits == 0) fail_now("no soft reset met the decode of a wait");
+
+    // The halt pin acts on its rising edge, so a start made while it stays
+    // high runs to its end.
+    spi.reg_write(group_register(0, REG_START_ADDR), 320);
+    settle();
+    @(negedge clk);
+    #0.1;
+    halt = 1'b1;
+    model.pin_halt(cycle + 1);
+    repeat (20) @(negedge clk);
+    pulse_start();
+    wait_parked();
+    halt = 1'b0;
+    spi.check_counts(0);
+    spi.check_gstatus(0);
+    settle();
+
     // a frame that completes while the core is in reset
     @(negedge clk);
     clock_on = 1'b0;
@@ -1312,6 +1411,58 @@ module ixworth_tb;
       settle();
       if (burst == 2) begin
         $display("returned-clock phases after the drift: west %0.2f ns, east %0.2f ns", west.phase_ns, east.phase_ns);
+      end
+    end
+    spi.check_status();
+    settle();
+    run_taps();
+  endtask
+
+  // ==========================================================================
+  // Taps away from the round trip
+  // ==========================================================================
+
+  // Echo vectors with two waits in each pass. The first wait ends before
+  // any of its vectors is compared, and the second one drives what the
+  // first one expects, so with a tap past the round trip the first wait's
+  // late vectors meet levels that would match it.
+  function automatic void load_tap_program(int g);
+    spi.line_write(g, 100, lines.echo(0, OP_LBEG, loop_operand(g, 3)));
+    for (int i = 1; i < 9; i++) spi.line_write(g, 100 + i, lines.echo(i));
+    spi.line_write(g, 109, make_line(16'h4430, OP_MWAIT, wait_operand(111, 1)));
+    spi.line_write(g, 110, make_line(16'h4410));
+    spi.line_write(g, 111, make_line(16'h4431, OP_MWAIT, wait_operand(114, 40)));
+    spi.line_write(g, 112, lines.echo(12));
+    spi.line_write(g, 113, lines.echo(13));
+    spi.line_write(g, 114, lines.echo(14));
+    spi.line_write(g, 115, lines.echo(15, OP_LEND, loop_operand(g, 0)));
+    spi.line_write(g, 116, lines.echo(16));
+    spi.line_write(g, 117, lines.echo(17, OP_HALT));
+    spi.line_write(g, 118, lines.echo(18));
+  endfunction
+
+  // Every group takes every stage of the delay line once, stage 1 through
+  // a TAP of 0 and the last stage through TAP values past the depth.
+  task automatic run_taps();
+    int       stage;
+    bit [4:0] tap;
+    for (int g = 0; g < GROUPS; g++) begin
+      load_tap_program(g);
+      spi.reg_write(group_register(g, REG_START_ADDR), 100);
+    end
+    for (int burst = 0; burst < REALIGN_DEPTH; burst++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        stage = (burst + 6 * g) % REALIGN_DEPTH + 1;
+        tap   = 5'(stage);
+        if (stage == 1) tap = 5'd0;
+        if (stage == REALIGN_DEPTH) tap = (g % 2 == 0) ? 5'd25 : 5'd31;
+        spi.reg_write(group_register(g, REG_TAP), tap);
+      end
+      pulse_start();
+      wait_parked();
+      for (int g = 0; g < GROUPS; g++) begin
+        spi.reg_expect(group_register(g, REG_FAIL_01), {model.group[g].fail_count[1], model.group[g].fail_count[0]},
+                       $sformatf("FAIL_01 %0d with TAP %0d", g, model.group[g].tap));
       end
     end
     spi.check_status();
