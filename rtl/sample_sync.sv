@@ -87,14 +87,28 @@ module sample_sync (
     end
   end
 
-  always_ff @(posedge write_clk or negedge rst_returned_n) begin
-    if (!rst_returned_n) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
+  // Each entry sits behind its own clock gate, so that only the entry being
+  // written is clocked. Synthesis infers no gate here because the test clock
+  // multiplexer puts clk on this branch too.
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : entry_gate
+
+    clock_gate u_gate_entry (
+      .clk       (write_clk),
+      .enable    (enable_returned && (write_count_q == 4'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry] or negedge rst_returned_n) begin
+      if (!rst_returned_n) begin
         fifo_q[entry] <= '0;
+      end else begin
+        fifo_q[entry] <= capture_q;
       end
-    end else if (enable_returned) begin
-      fifo_q[write_count_q] <= capture_q;
     end
+
   end
 
   // ==========================================================================
