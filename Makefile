@@ -7,6 +7,8 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/equiv.mk
+include scripts/scan_shift/scan_shift.mk
 
 TOP         ?= ixworth_seq
 BUILD       ?= build/$(TOP)
@@ -47,7 +49,7 @@ define run_stage
 endef
 
 FORCE:
-.PHONY: FORCE all synth floorplan global place image check ci clean
+.PHONY: FORCE all synth floorplan global place cts route finish gds image check ci clean
 
 FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/load.tcl tools/tools.mk $(PNR_HOOK)
 
@@ -60,6 +62,14 @@ GLOBAL_INPUTS    := $(BUILD)/floorplan.odb $(SDC_ALL) $(FLOW_COMMON) \
                     $(addprefix $(FLOW_DIR)/,global.tcl scan_stitch.tcl)
 PLACE_INPUTS     := $(BUILD)/global.odb $(SDC_ALL) $(FLOW_COMMON) \
                     $(addprefix $(FLOW_DIR)/,place.tcl report_place.tcl report_mode.tcl)
+CTS_INPUTS       := $(BUILD)/place.odb $(SDC_ALL) $(FLOW_COMMON) \
+                    $(addprefix $(FLOW_DIR)/,cts.tcl report_clock.tcl report_timing.tcl)
+ROUTE_INPUTS     := $(BUILD)/cts.odb $(SDC_ALL) $(FLOW_COMMON) \
+                    $(addprefix $(FLOW_DIR)/,route.tcl report_timing.tcl)
+FINISH_INPUTS    := $(BUILD)/route.odb $(SDC_ALL) $(FLOW_COMMON) \
+                    $(addprefix $(FLOW_DIR)/,finish.tcl report_clock.tcl report_timing.tcl)
+GDS_INPUTS       := $(BUILD)/final.def $(FLOW_DIR)/settings.tcl \
+                    $(addprefix $(FLOW_DIR)/,stream.py fill.py)
 
 $(BUILD)/synth.sum: FORCE
 	$(call sum_inputs,$(SYNTH_INPUTS))
@@ -69,6 +79,14 @@ $(BUILD)/global.sum: $(BUILD)/floorplan.odb FORCE
 	$(call sum_inputs,$(GLOBAL_INPUTS))
 $(BUILD)/place.sum: $(BUILD)/global.odb FORCE
 	$(call sum_inputs,$(PLACE_INPUTS))
+$(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
+	$(call sum_inputs,$(CTS_INPUTS))
+$(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
+	$(call sum_inputs,$(ROUTE_INPUTS))
+$(BUILD)/finish.sum: $(BUILD)/route.odb FORCE
+	$(call sum_inputs,$(FINISH_INPUTS))
+$(BUILD)/gds.sum: $(BUILD)/final.odb FORCE
+	$(call sum_inputs,$(GDS_INPUTS))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -80,6 +98,10 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 global: $(BUILD)/global.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb $(BUILD)/final.gds $(RUNS)/$(TOP)_final.png $(RUNS)/$(TOP)_congestion.png
+gds: $(BUILD)/final.gds
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	$(call run_stage,SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_DIR)" \
@@ -102,6 +124,44 @@ $(BUILD)/place.odb: $(BUILD)/place.sum
 	@if [ -f $(SDC_BIST) ]; then \
 	  DESIGN_IN=$(BUILD)/place.odb SDC_FILES=$(SDC_BIST) REPORT_MODE=bist \
 	  $(PNR) $(FLOW_DIR)/report_mode.tcl > $(BUILD)/logs/place_bist.log 2>&1; fi
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call run_stage,DESIGN_IN=$(BUILD)/place.odb SDC_FILES=$(SDC_FUNC) \
+	  $(PNR) $(FLOW_DIR)/cts.tcl,cts)
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	$(call run_stage,DESIGN_IN=$(BUILD)/cts.odb SDC_FILES=$(SDC_FUNC) \
+	  $(PNR) $(FLOW_DIR)/route.tcl,route)
+
+$(BUILD)/final.odb: $(BUILD)/finish.sum
+	$(call run_stage,DESIGN_IN=$(BUILD)/route.odb SDC_FILES=$(SDC_FUNC) \
+	  $(PNR) $(FLOW_DIR)/finish.tcl,finish)
+
+# The kit's seal ring script, the cell layouts streamed in over the final
+# DEF, and density fill in the top cell.
+KLAYOUT      ?= klayout
+KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEALRING     := $(KIT_KLAYOUT)/tech/scripts/sealring.py
+
+$(BUILD)/final.gds: $(BUILD)/gds.sum
+	$(call run_stage,die=$$(echo 'source $(FLOW_DIR)/settings.tcl; puts $$die_size' | tclsh); \
+	  PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(SEALRING) \
+	  -rd width=$$die -rd height=$$die -rd output=$(BUILD)/sealring.gds,sealring)
+	$(call run_stage,$(KLAYOUT) -zz -r $(FLOW_DIR)/stream.py -rd design=$(BUILD)/final.def \
+	  -rd seal=$(BUILD)/sealring.gds -rd out=$(BUILD)/stream.gds,stream)
+	$(call run_stage,$(KLAYOUT) -zz -r $(FLOW_DIR)/fill.py -rd settings=$(FLOW_DIR)/settings.tcl \
+	  -rd gds=$(BUILD)/stream.gds -rd out=$@,fill)
+
+# The congestion markers are drawn only with the viewer's window, which runs
+# off screen.
+$(RUNS)/$(TOP)_final.png: $(BUILD)/final.odb $(FLOW_DIR)/image_route.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$@ \
+	  $(VIEWER) -no_init -exit $(FLOW_DIR)/image_route.tcl > $(BUILD)/logs/image_final.log 2>&1
+
+$(RUNS)/$(TOP)_congestion.png: $(BUILD)/route.odb $(FLOW_DIR)/image_route.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/route_global.def \
+	  IMAGE_MARKERS=$(BUILD)/reports/route_congestion.rpt IMAGE_PNG=$@ \
+	  $(VIEWER) -gui -no_init -exit $(FLOW_DIR)/image_route.tcl > $(BUILD)/logs/image_congestion.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Picture and checks
@@ -195,3 +255,82 @@ gating_share_bad:
 	status=0; tclsh scripts/gating_share.tcl tests/cases/gating_malformed.v $(GATING_LIBS) \
 	  > $(CHECKS)/gating_malformed.txt || status=$$?; test $$status -eq 2
 	grep "^GATING SHARE FAIL: cannot check" $(CHECKS)/gating_malformed.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree check
+# ----------------------------------------------------------------------------
+
+CLOCK_DIR       ?= build/clocks
+
+.PHONY: clock_tree clock_tree_bad
+
+# Insertion from the clk pad and skew over every register and SRAM clock
+# pin, at the slow corner with the extracted parasitics.
+clock_tree: $(BUILD)/final.odb
+	@mkdir -p $(CLOCK_DIR)
+	DESIGN_IN=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef STAGE_DIR=$(BUILD) \
+	  $(PNR) scripts/clock_tree.tcl | tee $(CLOCK_DIR)/clock_tree.txt
+
+# One SRAM clock pin sent on a detour must fail both limits.
+clock_tree_bad: $(BUILD)/cts.odb
+	@mkdir -p $(CLOCK_DIR)/bad
+	DESIGN_IN=$(BUILD)/cts.odb DESIGN_OUT=$(CLOCK_DIR)/bad/cts_sram_detour \
+	  $(PNR) tests/cases/clock_sram_detour.tcl > $(CLOCK_DIR)/bad/detour.log 2>&1
+	! DESIGN_IN=$(CLOCK_DIR)/bad/cts_sram_detour.odb STAGE_DIR=$(BUILD) \
+	  $(PNR) scripts/clock_tree.tcl > $(CLOCK_DIR)/bad/clock_tree.txt 2>&1
+	grep "CLOCK TREE FAIL" $(CLOCK_DIR)/bad/clock_tree.txt
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG  := signoff/$(TOP).toml
+SIGNOFF_OUT     := build/signoff
+
+.PHONY: signoff_function signoff_early signoff test
+
+# Function checks on the RTL and bench.
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
+signoff_function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps on the globally placed die, in every mode and corner.
+signoff_early: $(BUILD)/global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global.def --out $(SIGNOFF_OUT)/early
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_DIR       ?= build/equiv/proof
+
+.PHONY: equiv
+
+$(BUILD)/global.v: $(BUILD)/global.odb $(FLOW_DIR)/write_netlist.tcl
+	$(call run_stage,DESIGN_IN=$(BUILD)/global.odb SDC_FILES= NETLIST_OUT=$@ \
+	  $(PNR) $(FLOW_DIR)/write_netlist.tcl,global_netlist)
+
+# The last netlist of the CI flow against the RTL
+equiv: $(BUILD)/global.v
+	$(EQUIV_PROVE) $(EQUIV_DIR) $(TOP) $< $(BUILD)/stages $(RTL_FILES)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+TEST_TARGETS    ?= signoff_function ci equiv signoff_early gating_share reset_check
+
+test:
+	@pass=0; fail=0; failed=""; \
+	for target in $(TEST_TARGETS); do \
+	  echo "=== $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    pass=$$((pass + 1)); echo "=== $$target passed"; \
+	  else \
+	    fail=$$((fail + 1)); failed="$$failed $$target"; echo "=== $$target FAILED"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || echo "failed:$$failed"; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0

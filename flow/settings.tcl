@@ -194,6 +194,95 @@ set place_density      0.60
 set path_report_count  10
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds for clock nets too, so a leaf buffer
+# drives at most 8 sinks.
+set cts_cluster_size    8
+set cts_max_skew        0.3
+
+# Each forwarded clock reaches the input of its pad 0.5 ns ahead of the mean
+# clock of its output registers at the slow corner. The chain to the pad has
+# a buffer about every 400 um, and delay cells, longest first, make up the
+# rest of the lead.
+set forwarded_ports     {fclk_w fclk_e}
+set forwarded_lead      0.5
+set forwarded_tolerance 0.05
+set forwarded_buffer    sg13g2_buf_8
+set forwarded_step      400.0
+set delay_cells {
+  sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
+}
+
+# Hold is repaired at the fast corner with 0.1 ns in hand, which the SRAMs'
+# hold checks need at sign-off.
+set hold_margin         0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing leaves most of Metal2 and half of Metal3 to the cell pins
+# and the detailed router, which then finishes in about half the time.
+#   layer       share cut
+set route_adjustments {
+  Metal2        0.65
+  Metal3        0.50
+  Metal4        0.15
+  Metal5        0.15
+  TopMetal1     0.15
+}
+
+# The global route is judged before detailed routing starts. Setup and hold
+# must meet on the global routes' estimates, or the stage stops there.
+set route_gate_setup    0.0
+set route_gate_hold     0.0
+
+# A detailed route that has not closed after 90 minutes is stopped, with its
+# markers left in the report.
+set route_time_limit    5400
+# Slew and capacitance are repaired 10 % inside their limits, which the
+# extracted wires then use up.
+set limit_margin        10
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      10
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Fill starts 30 um inside the die edge, clear of the seal ring's metal, and
+# is placed in tiles of 50 um, each on its own offset. The device pattern is a
+# 5 um Activ square with a 1 um GatPoly bar beside it, 1.2 um apart and off
+# every cell, so that no device layer lies over a cell. A second pass puts
+# 2 um squares into what the first one leaves.
+set fill_edge           30.0
+set fill_tile           50.0
+set fill_cell_clearance 1.2
+#                       Activ  GatPoly  small  space
+set fill_device         {5.0   1.0      2.0    1.2}
+
+# Metal fill keeps its clearance off the drawn metal of its layer and off
+# the pad ring, and the SRAMs' own layers get none over the SRAMs. Between
+# the routes of the band mostly the small squares of the second pass fit,
+# at the least width (2 um) and spacing (0.6 um) of the kit's fill rules.
+# On Metal2 and Metal4, whose routes run upright and leave the band
+# sparsest, the first pattern stands upright too and is packed at that
+# spacing.
+#   layer      gds  width  height  small  space  small_space  clearance  over_srams
+set fill_metals {
+  Metal1       8    5.0    2.0     2.0    1.2    0.6          0.45       no
+  Metal2       10   2.0    5.0     2.0    0.6    0.6          0.45       no
+  Metal3       30   5.0    2.0     2.0    1.2    0.6          0.45       no
+  Metal4       50   2.0    5.0     2.0    0.6    0.6          0.45       no
+  Metal5       67   5.0    2.0     2.0    1.2    0.6          0.45       yes
+  TopMetal1    126  5.0    10.0    0.0    3.0    3.0          3.0        yes
+  TopMetal2    134  5.0    10.0    0.0    3.0    3.0          3.0        yes
+}
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

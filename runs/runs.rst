@@ -10,9 +10,12 @@ Runs
 =======
 
 Each run that decided something is listed in the following table, with its
-record. Setup is at the slow corner in func with ideal clocks, and hold at
-the fast corner before the clock tree. Overflow is that of a trial global
-route, and no run has reached detailed routing, so no DRC count exists yet.
+record. Setup is at the slow corner in func and hold at the fast corner.
+Placement runs time ideal clocks with hold before the clock tree, clock tree
+runs estimate their wires, and routed runs are extracted. Overflow of a
+placement run is that of a trial global route. Of a routed run it counts
+the gcell edges over their adjusted capacity, none of which is over its raw
+capacity, and DRC is the router's marker count.
 
 +---------------------------+-------+---------+--------+--------+----------------+------+-----------+
 | Run                       | Stage | WNS     | TNS    | Hold   | Overflow       | DRC  | Cell area |
@@ -39,6 +42,25 @@ route, and no run has reached detailed routing, so no DRC count exists yet.
 | SPI alone in the gap      | place | +0.901  | 0      | -0.181 | tracks free    |      | 0.487     |
 | (place_first_pass)        |       |         |        |        |                |      |           |
 +---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| forwarded clocks on the   | cts   | +0.365  | 0      | -2.960 |                |      | 0.476     |
+| tree (cts_forwarded_      |       |         |        |        |                |      |           |
+| clocks)                   |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| forwarded clocks hung on  | cts   | +1.055  | 0      | +0.101 |                |      | 0.483     |
+| the root (cts_forwarded_  |       |         |        |        |                |      |           |
+| clocks)                   |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| plain wire estimates      | route | +1.080  | 0      | +0.060 | 3,833 tracks,  | 0    | 0.486     |
+| (route_first_routed)      |       |         |        |        | 2,216 edges    |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| repairs on extraction     | route | +1.178  | 0      | +0.109 |                | 0    | 0.485     |
+| (route_first_routed)      |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| current build, filled     | route | +1.084  | 0      | +0.114 | 4,250 tracks,  | 0    | 0.514     |
+| (route_first_routed,      |       |         |        |        | 2,404 edges    |      |           |
+| finish_fill_density)      |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
 
-The last run is the one that the Makefile builds, and its picture is
-``ixworth_seq_place.png``.
+The last run is the one that the Makefile builds. Its placement is drawn in
+``ixworth_seq_place.png``, its routed die in ``ixworth_seq_final.png`` and
+its global route congestion in ``ixworth_seq_congestion.png``.

@@ -1,0 +1,103 @@
+# ============================================================================
+# route.tcl    global route, antennas, fill cells and detailed route
+# ============================================================================
+
+# The tree is built, so port delays follow it from the first reading.
+set ::clock_tree_built 1
+set design_in $::env(DESIGN_IN)
+source $::env(FLOW_DIR)/load.tcl
+
+# Wire estimates from the extraction rules rather than the plain values of
+# set_wire_rc, which read the clock tree 1.5 ns short of its extracted delay.
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_propagated_clock [all_clocks]
+
+set block   [ord::get_db_block]
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# Repairs and diodes are routed again where they touched the routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+
+write_db  $::env(STAGE_DIR)/route_global.odb
+write_def $::env(STAGE_DIR)/route_global.def
+
+# ----------------------------------------------------------------------------
+# Judgement at global route
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set stage route_global
+source $::env(FLOW_DIR)/report_timing.tcl
+
+set setup_slack [worst_slack -max -corner slow]
+set hold_slack  [worst_slack -min -corner fast]
+if {$setup_slack < $route_gate_setup || $hold_slack < $route_gate_hold} {
+  error [format "route: setup %.3f ns and hold %.3f ns at global route,\
+    so detailed routing is not started" $setup_slack $hold_slack]
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/route_drc.rpt \
+  -droute_time_limit $route_time_limit -verbose 1
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# The SRAMs lose some of their hold margin once the clock wires are
+# extracted, so hold and the limits are repaired again and the changed
+# nets routed anew.
+repair_routed_timing -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
+  -route_args [list -droute_time_limit $route_time_limit]
+
+# ----------------------------------------------------------------------------
+# Fill cells
+# ----------------------------------------------------------------------------
+
+# Plain fill cells only, because the decap cells break Metal1 spacing next
+# to the rails.
+filler_placement $fill_cells
+check_placement
+global_connect
+
+check_antennas -report_file $reports/route_antennas.txt
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db  $::env(STAGE_DIR)/route.odb
+write_def $::env(STAGE_DIR)/route.def
