@@ -9,6 +9,7 @@ SHELL       := /bin/bash
 include tools/tools.mk
 include tools/equiv.mk
 include scripts/scan_shift/scan_shift.mk
+include scripts/power_ratio/power_ratio.mk
 
 TOP         ?= ixworth_seq
 BUILD       ?= build/$(TOP)

@@ -1,0 +1,43 @@
+# ============================================================================
+# power_ratio.mk    idle and one-group power ratio targets
+# ============================================================================
+#
+# Included by the Makefile after tools/tools.mk, which names the router.
+
+POWER_DIR       ?= build/power
+POWER_DESIGN    ?= $(BUILD)/final.odb
+POWER_SPEF      ?= $(BUILD)/final.spef
+POWER_WORKLOADS ?= scripts/power_ratio/workloads.txt
+POWER_BAD_LIST  := tests/cases/power_idle_activity_from_full.txt
+
+.PHONY: power_ratio power_ratio_bad
+
+# ----------------------------------------------------------------------------
+# Netlist runs and power
+# ----------------------------------------------------------------------------
+
+# The netlist is replaced only when its text changes, so that an unchanged
+# layout keeps the compiled bench.
+power_ratio: $(POWER_DESIGN)
+	@mkdir -p $(POWER_DIR)
+	DESIGN_IN=$(POWER_DESIGN) NETLIST_OUT=$(POWER_DIR)/netlist.new.v \
+	  SDC_FILES= $(PNR) $(FLOW_DIR)/write_netlist.tcl > $(POWER_DIR)/write_netlist.log 2>&1
+	if cmp -s $(POWER_DIR)/netlist.new.v $(POWER_DIR)/netlist.v; then \
+	  rm $(POWER_DIR)/netlist.new.v; else mv $(POWER_DIR)/netlist.new.v $(POWER_DIR)/netlist.v; fi
+	ROUTER="$(PNR)" DESIGN_IN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(SDC_FUNC) \
+	  tclsh scripts/power_ratio/power_ratio.tcl $(POWER_WORKLOADS) $(POWER_DIR) \
+	  | tee $(POWER_DIR)/power_ratio.txt
+
+# ----------------------------------------------------------------------------
+# Activity from the wrong run
+# ----------------------------------------------------------------------------
+
+# The idle workload given the full-load trace must stop on its window,
+# before any power is reported.
+power_ratio_bad:
+	@mkdir -p $(POWER_DIR)/bad
+	! ROUTER="$(PNR)" DESIGN_IN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(SDC_FUNC) \
+	  tclsh scripts/power_ratio/power_ratio.tcl -reuse $(POWER_BAD_LIST) $(POWER_DIR) \
+	  > $(POWER_DIR)/bad/power_ratio.txt 2>&1
+	cat $(POWER_DIR)/bad/power_ratio.txt
+	grep "^POWER RATIO FAIL: cannot check, idle: the activity covers" $(POWER_DIR)/bad/power_ratio.txt
