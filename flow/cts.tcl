@@ -5,8 +5,9 @@
 set design_in $::env(DESIGN_IN)
 source $::env(FLOW_DIR)/load.tcl
 
-# Wire estimates from the extraction rules rather than the plain values of
-# set_wire_rc, which read the clock tree 1.5 ns short of its extracted delay.
+# Wires are estimated from the extraction rules, which put the tree's
+# insertion within 0.05 ns of its extracted value. The plain values of
+# set_wire_rc read it 0.5 ns long.
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 set block   [ord::get_db_block]
@@ -38,7 +39,7 @@ proc slow_arrival {pin} {
 
 # The gate in front of each forwarded clock pad is taken off the clock while
 # the trees are built. Left on, it is balanced like a register and its
-# clock reaches the pad about a nanosecond after the output registers'.
+# clock reaches the pad about 2.5 ns after the output registers'.
 set forwarded {}
 foreach port $forwarded_ports {
   set pad  [pad_of_port $block $port]

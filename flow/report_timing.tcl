@@ -33,9 +33,9 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Failing pins of one limit, counted apart for the core and for the pad
-# side (the pads' outside pins and the ports). The board load on the outputs lies beyond the
-# pads' Liberty limits by design, and the board driver of each input sees the
-# bond pad's capacitance.
+# side (the pads' outside pins and the ports). The board load on the
+# outputs lies beyond the pads' Liberty limits by design, and the board
+# driver of each input sees the bond pad's capacitance.
 proc violations {kind scene} {
   set block [ord::get_db_block]
   with_output_to_variable text [list report_check_types -violators -$kind -corner $scene]

@@ -7,8 +7,7 @@ set ::clock_tree_built 1
 set design_in $::env(DESIGN_IN)
 source $::env(FLOW_DIR)/load.tcl
 
-# Wire estimates from the extraction rules rather than the plain values of
-# set_wire_rc, which read the clock tree 1.5 ns short of its extracted delay.
+# wire estimates from the extraction rules
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 
@@ -25,9 +24,10 @@ foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
+# Without -allow_congestion, overflow left on any edge stops the stage.
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
-# Repairs and diodes are routed again where they touched the routes.
+# Repairs are routed again where they touched the routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
@@ -77,8 +77,9 @@ detailed_route -output_drc $reports/route_drc.rpt \
 
 # The SRAMs lose some of their hold margin once the clock wires are
 # extracted, so hold and the limits are repaired again and the changed
-# nets routed anew.
-repair_routed_timing -hold_margin $hold_margin \
+# nets routed anew. The rounds are capped, because a third round stopped
+# the router with an internal error on one netlist.
+repair_routed_timing -rounds $route_repair_rounds -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
   -route_args [list -droute_time_limit $route_time_limit]

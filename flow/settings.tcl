@@ -243,8 +243,9 @@ set route_gate_hold     0.0
 # markers left in the report.
 set route_time_limit    5400
 # Slew and capacitance are repaired 10 % inside their limits, which the
-# extracted wires then use up.
+# extracted wires then use up. Repair on extracted wires takes two rounds.
 set limit_margin        10
+set route_repair_rounds 2
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      10
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

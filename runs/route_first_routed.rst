@@ -32,7 +32,9 @@ that the estimates of the clock and repair stages had not.
 - The clock tree stages estimated wires from ``set_wire_rc`` alone. The
   router warns that only the extraction rules make estimates match
   extraction (EST-0322), so ``cts.tcl`` and ``route.tcl`` now read
-  ``rcx_patterns.rules`` for their estimates.
+  ``rcx_patterns.rules`` for their estimates. On the current build's tree
+  the plain values read 2.87 ns of insertion from the pad and the rules
+  2.32 ns, against 2.37 ns extracted.
 - Clock insertion read 4.38 ns from the clk port, against 2.4 ns estimated.
   Of that, 2.14 ns is the constraints' board driver (``sg13g2_buf_4``)
   charging 1.87 pF on the port net, the bond pad and the pad ring metal that
