@@ -8,8 +8,6 @@ SHELL       := /bin/bash
 
 include tools/tools.mk
 include tools/equiv.mk
-include scripts/scan_shift/scan_shift.mk
-include scripts/power_ratio/power_ratio.mk
 
 TOP         ?= ixworth_seq
 BUILD       ?= build/$(TOP)
@@ -21,6 +19,10 @@ SDC_BIST    ?= constraints/bist.sdc
 SDC_ALL     := $(sort $(wildcard $(dir $(SDC_FUNC))*.sdc))
 FLOW_DIR    ?= flow
 RUNS        := runs
+
+# Project checks whose rules name the build folder
+include scripts/scan_shift/scan_shift.mk
+include scripts/power_ratio/power_ratio.mk
 
 PDK_ROOT    ?= /opt/pdk
 FLOW_HOME   ?= /opt/orfs/flow
@@ -301,6 +303,33 @@ signoff_early: $(BUILD)/global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global.def --out $(SIGNOFF_OUT)/early
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR       ?= $(BUILD)/views
+VIEW_CORNERS    := slow typ fast
+
+.PHONY: views
+
+# The abstract and netlist in one session, and each corner's timing model in
+# a session of its own.
+views: $(BUILD)/final.odb $(BUILD)/final.gds $(FLOW_DIR)/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	DESIGN_IN=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) $(PNR) $(FLOW_DIR)/views.tcl \
+	  > $(BUILD)/logs/views.log 2>&1
+	for corner in $(VIEW_CORNERS); do \
+	  DESIGN_IN=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner \
+	    SDC_FILE=$(SDC_FUNC) SPEF_FILE=$(BUILD)/final.spef \
+	    $(PNR) $(FLOW_DIR)/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	DESIGN_IN=$(BUILD)/final.odb SDC_FILES= NETLIST_OUT=$(VIEWS_DIR)/$(TOP).v \
+	  $(PNR) $(FLOW_DIR)/write_netlist.tcl > $(BUILD)/logs/views_netlist.log 2>&1
+	cp $(BUILD)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(BUILD)/final.spef $(VIEWS_DIR)/$(TOP).spef
+	cp constraints/*.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
@@ -315,6 +344,13 @@ $(BUILD)/global.v: $(BUILD)/global.odb $(FLOW_DIR)/write_netlist.tcl
 # The last netlist of the CI flow against the RTL
 equiv: $(BUILD)/global.v
 	$(EQUIV_PROVE) $(EQUIV_DIR) $(TOP) $< $(BUILD)/stages $(RTL_FILES)
+
+# The whole sign-off of the die from a clean checkout, then the project's own
+# checks of what the command does not measure.
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	$(MAKE) --no-print-directory clock_tree scan_shift power_ratio reset_check
+	$(MAKE) --no-print-directory gating_share GATING_NETLIST=$(SCAN_DIR)/netlist.v
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,63 @@
+# ============================================================================
+# views.tcl    hand-off views of the finished die
+# ============================================================================
+#
+# Run once for the abstract and netlist (VIEW_CORNER unset), and once for
+# each corner's timing model, since a session with several corners loaded
+# writes the slow clock-to-output into the fast view.
+
+source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $threads
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set views    $::env(VIEWS_DIR)
+set top      $::env(TOP)
+file mkdir $views
+
+# ----------------------------------------------------------------------------
+# Libraries of one corner
+# ----------------------------------------------------------------------------
+
+#   corner  standard cells           I/O cells                 SRAMs
+set corners {
+  slow      slow_1p08V_125C          slow_1p08V_3p0V_125C      slow_1p08V_125C
+  typ       typ_1p20V_25C            typ_1p2V_3p3V_25C         typ_1p20V_25C
+  fast      fast_1p32V_m40C          fast_1p32V_3p6V_m40C      fast_1p32V_m55C
+}
+
+set corner slow
+if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
+  set corner $::env(VIEW_CORNER)
+}
+foreach {name cells io srams} $corners {
+  if {$name ne $corner} {
+    continue
+  }
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  read_liberty $kit/sg13g2_io/lib/sg13g2_io_$io.lib
+  foreach master {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+    read_liberty $kit/sg13g2_sram/lib/${master}_$srams.lib
+  }
+}
+
+read_db $::env(DESIGN_IN)
+
+# ----------------------------------------------------------------------------
+# Timing model of the corner
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  read_spef $::env(SPEF_FILE)
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+write_abstract_lef $views/$top.lef
