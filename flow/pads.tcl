@@ -75,4 +75,26 @@ connect_by_abutment
 
 place_bondpad -bond $bond_pad -offset $bond_pad_offset {*}$pad_cells
 
+# The bond pads give each signal port a shape on TopMetal2. Signals stop at
+# TopMetal1, and the bond pad's pin covers the same square there, so each
+# port shape is moved down to that layer.
+set port_layer [[ord::get_db_tech] findLayer [lindex [split $signal_layers -] end]]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[[$bterm getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > [$port_layer getRoutingLevel]} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBox_destroy $box
+      }
+    }
+    foreach rect $boxes {
+      odb::dbBox_create $bpin $port_layer {*}$rect
+    }
+  }
+}
+
 remove_io_rows
