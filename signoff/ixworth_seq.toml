@@ -5,10 +5,14 @@
 include = "signoff/ixworth_seq.limits.toml"
 design  = "design.json"
 
+# the flow's build folder, which -D stage=FOLDER moves for a trial build
+[vars]
+stage = "build/ixworth_seq"
+
 [files]
-synth = "build/ixworth_seq/synth.v"
-def   = "build/ixworth_seq/final.def"
-gds   = "build/ixworth_seq/final.gds"
+synth = "$stage/synth.v"
+def   = "$stage/final.def"
+gds   = "$stage/final.gds"
 
 # ----------------------------------------------------------------------------
 # Views
@@ -122,8 +126,15 @@ reason = "answer fields, held from the acknowledge toggle until the next request
 [[crossing]]
 scheme = "other"
 from   = ["spi_cs_n", "u_core.u_spi.frame_ready_q"]
-to     = ["u_core.u_spi.u_shift.bit_count_q", "u_core.u_spi.u_shift.shift_q", "u_core.u_spi.u_shift.out_q"]
+to     = ["u_core.u_spi.u_shift.bit_count_q", "u_core.u_spi.u_shift.shift_q", "u_core.u_spi.u_shift.out_q",
+          "u_core.u_spi.u_shift.read_sent_q"]
 reason = "reset of the SPI shift logic, released at a falling edge of spi_cs_n ahead of the frame's first rising spi_sck edge; frame_ready_q changes only while spi_cs_n is high and holds the logic in reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_spi.frame_ready_q"]
+reason = "the flag that lets the SPI shift logic leave reset is cleared only while rst_n and spi_cs_n are both low, and set on clk from the synchronized chip select, so it changes only while the shift logic is held in reset"
 
 [[crossing]]
 scheme = "other"
@@ -131,7 +142,7 @@ from   = ["rst_n"]
 to     = ["u_core.u_spi.u_shift.command", "u_core.u_spi.u_shift.address", "u_core.u_spi.u_shift.write_data",
           "u_core.u_spi.u_shift.request", "u_core.u_spi.u_shift.last_write_q", "u_core.u_spi.u_shift.bit_count_q",
           "u_core.u_spi.u_shift.shift_q", "u_core.u_spi.u_shift.out_q", "u_core.u_spi.u_shift.u_sync_acknowledge.stage*",
-          "u_core.u_spi.u_sync_cs.stage*"]
+          "u_core.u_spi.u_shift.read_sent_q", "u_core.u_spi.u_shift.write_lost_q", "u_core.u_spi.frame_ready_q"]
 modes  = ["func", "bist"]
 reason = "SPI flops on the pad reset; while rst_n is low the shift logic is held in reset, so none of them loads a new value at the release, and the two synchronizers absorb it"
 
