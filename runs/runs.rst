@@ -43,11 +43,11 @@ capacity, and DRC is the router's marker count.
 | (place_first_pass)        |       |         |        |        |                |      |           |
 +---------------------------+-------+---------+--------+--------+----------------+------+-----------+
 | forwarded clocks on the   | cts   | +0.365  | 0      | -2.960 |                |      | 0.476     |
-| tree (cts_forwarded_      |       |         |        |        |                |      |           |
+| tree (cts_forwarded\_     |       |         |        |        |                |      |           |
 | clocks)                   |       |         |        |        |                |      |           |
 +---------------------------+-------+---------+--------+--------+----------------+------+-----------+
 | forwarded clocks hung on  | cts   | +1.055  | 0      | +0.101 |                |      | 0.483     |
-| the root (cts_forwarded_  |       |         |        |        |                |      |           |
+| the root (cts_forwarded\_ |       |         |        |        |                |      |           |
 | clocks)                   |       |         |        |        |                |      |           |
 +---------------------------+-------+---------+--------+--------+----------------+------+-----------+
 | plain wire estimates      | route | +1.080  | 0      | +0.060 | 3,833 tracks,  | 0    | 0.486     |
@@ -56,9 +56,16 @@ capacity, and DRC is the router's marker count.
 | repairs on extraction     | route | +1.178  | 0      | +0.109 |                | 0    | 0.485     |
 | (route_first_routed)      |       |         |        |        |                |      |           |
 +---------------------------+-------+---------+--------+--------+----------------+------+-----------+
-| current build, filled     | route | +1.084  | 0      | +0.114 | 4,250 tracks,  | 0    | 0.514     |
-| (route_first_routed,      |       |         |        |        | 2,404 edges    |      |           |
+| current build, filled     | route | +1.114  | 0      | +0.118 | 4,698 tracks,  | 0    | 0.509     |
+| (route_first_routed,      |       |         |        |        | 2,531 edges    |      |           |
 | finish_fill_density)      |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| signed-off build, commit  | route | +1.114  | 0      | +0.121 |                | 0    | 0.509     |
+| ad2a17d (signoff_first\_  |       |         |        |        |                |      |           |
+| full)                     |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| ports on TopMetal1        | route | +1.104  | 0      | +0.119 |                | 0    | 0.510     |
+| (signoff_first_full)      |       |         |        |        |                |      |           |
 +---------------------------+-------+---------+--------+--------+----------------+------+-----------+
 
 The last run is the one that the Makefile builds. Its placement is drawn in
