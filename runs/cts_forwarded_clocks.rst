@@ -45,17 +45,17 @@ and extracted.
 | Figure                         | On the tree | Hung on the | Routed and   |
 |                                |             | root        | extracted    |
 +================================+=============+=============+==============+
-| fclk_w lead, slow (ns)         | -2.45       | 0.48        | 0.52         |
+| fclk_w lead, slow (ns)         | -2.45       | 0.48        | 0.56         |
 +--------------------------------+-------------+-------------+--------------+
-| fclk_e lead, slow (ns)         | -2.50       | 0.42        | 0.49         |
+| fclk_e lead, slow (ns)         | -2.50       | 0.42        | 0.53         |
 +--------------------------------+-------------+-------------+--------------+
-| fclk_w lead, fast (ns)         | -1.32       | 0.29        | 0.25         |
+| fclk_w lead, fast (ns)         | -1.32       | 0.29        | 0.27         |
 +--------------------------------+-------------+-------------+--------------+
-| fclk_e lead, fast (ns)         | -1.41       | 0.23        | 0.23         |
+| fclk_e lead, fast (ns)         | -1.41       | 0.23        | 0.24         |
 +--------------------------------+-------------+-------------+--------------+
 | output hold WNS, fast (ns)     | -2.96       | +0.30       | +0.31        |
 +--------------------------------+-------------+-------------+--------------+
-| output setup WNS, slow (ns)    | +8.95       | +3.15       | +3.24        |
+| output setup WNS, slow (ns)    | +8.95       | +3.15       | +3.22        |
 +--------------------------------+-------------+-------------+--------------+
 
 The first tree's output setup looks generous only because its forwarded

@@ -43,27 +43,27 @@ The kit's density deck (``run_drc.py --density_only``) judged each fill.
   seal ring's own shapes. Both the density deck and the fill rule tables
   pass.
 
-The densities of the last fill are given in the following table, as the
-kit's deck prints them.
+The densities of the last fill, on the current build, are given in the
+following table as the kit's deck prints them.
 
 +------------+----------+------------+
 | Layer      | Density  | Limits     |
 +============+==========+============+
 | Activ      | 35.51 %  | 35 to 55 % |
 +------------+----------+------------+
-| GatPoly    | 15.32 %  | 15 % least |
+| GatPoly    | 15.33 %  | 15 % least |
 +------------+----------+------------+
-| Metal1     | 43.51 %  | 35 to 60 % |
+| Metal1     | 43.53 %  | 35 to 60 % |
 +------------+----------+------------+
-| Metal2     | 39.82 %  | 35 to 60 % |
+| Metal2     | 39.91 %  | 35 to 60 % |
 +------------+----------+------------+
-| Metal3     | 49.42 %  | 35 to 60 % |
+| Metal3     | 49.43 %  | 35 to 60 % |
 +------------+----------+------------+
-| Metal4     | 55.35 %  | 35 to 60 % |
+| Metal4     | 55.39 %  | 35 to 60 % |
 +------------+----------+------------+
-| Metal5     | 50.71 %  | 35 to 60 % |
+| Metal5     | 50.83 %  | 35 to 60 % |
 +------------+----------+------------+
-| TopMetal1  | 47.63 %  | 25 to 70 % |
+| TopMetal1  | 47.61 %  | 25 to 70 % |
 +------------+----------+------------+
 | TopMetal2  | 44.99 %  | 25 to 70 % |
 +------------+----------+------------+

@@ -10,15 +10,16 @@ First routed die and extracted timing
 =======
 
 The die routes clean with the layer adjustments of ``settings.tcl``
-(Metal2 0.65, Metal3 0.5, 0.15 above). Global routing takes 16 s and ends
-with no gcell edge over its raw capacity, though some 2,400 edges, most of
-them at the mouth of the north gap where the SPI port meets the band, exceed
-the adjusted capacity by 4,250 tracks. Detailed routing on 8 threads falls
-from 1,674 markers after the first pass to none after the sixth, in 20 s,
-and its antenna step adds 319 jumpers and one diode. The router's lines::
+(Metal2 0.65, Metal3 0.5, 0.15 above). On the current build, global routing
+takes 13 s and ends with no gcell edge over its raw capacity, though some
+2,500 edges, most of them at the mouth of the north gap where the SPI port
+meets the band, exceed the adjusted capacity by 4,700 tracks. Detailed
+routing on 8 threads falls from 1,695 markers after the first pass to none
+after the sixth, in 15 s, and its antenna step adds 311 jumpers and five
+diodes. The router's lines::
 
-  [INFO GRT-9010] 2404 gcell edges exceed the adjusted capacity by 4250 tracks; all have free tracks.
-  [INFO GRT-9011] Tightest area (1051.2, 2073.6) (1080.0, 2102.4) um: 128% of what detailed routing can fill
+  [INFO GRT-9010] 2531 gcell edges exceed the adjusted capacity by 4698 tracks; all have free tracks.
+  [INFO GRT-9011] Tightest area (1915.2, 2073.6) (1944.0, 2102.4) um: 119% of what detailed routing can fill
   [INFO DRT-0199]   Number of violations = 0.
 
 The congestion report is drawn in ``ixworth_seq_congestion.png``.
@@ -45,27 +46,29 @@ that the estimates of the clock and repair stages had not.
   behind routes that detour round the north gap, and the SRAMs' hold
   margin fell from 0.10 to 0.06 ns. ``route.tcl`` now repairs limits with
   10 % in hand at global route, and repairs hold and limits again on the
-  extracted wires after detailed routing, rerouting what changed.
+  extracted wires after detailed routing, rerouting what changed. On a
+  later netlist the third round of that repair stopped the router with an
+  internal error, so it runs two rounds, which gave the same margins.
 
 The router's extraction has one model, so both corners share its
 parasitics. The figures of the four runs are given in the following table.
 The first three are of one netlist, and the last is the current build,
-whose netlist was synthesized again in between. Insertion of
+whose RTL changed in between (a clock gate on each sample FIFO entry). Insertion of
 the first two is read from the clk port, 2.14 ns ahead of the pad.
 
 +---------------------------+------------+------------+------------+------------+
 | Figure                    | Plain wire | Extraction | Repairs on | Current    |
 |                           | estimates  | rules      | extraction | build      |
 +===========================+============+============+============+============+
-| setup WNS, slow (ns)      | +1.080     | +1.180     | +1.178     | +1.084     |
+| setup WNS, slow (ns)      | +1.080     | +1.180     | +1.178     | +1.114     |
 +---------------------------+------------+------------+------------+------------+
-| hold WNS, fast (ns)       | +0.060     | +0.078     | +0.109     | +0.114     |
+| hold WNS, fast (ns)       | +0.060     | +0.078     | +0.109     | +0.118     |
 +---------------------------+------------+------------+------------+------------+
-| hold WNS, slow (ns)       | +0.179     | +0.176     | +0.337     | +0.349     |
+| hold WNS, slow (ns)       | +0.179     | +0.176     | +0.337     | +0.358     |
 +---------------------------+------------+------------+------------+------------+
 | clk insertion, slow (ns)  | 4.58 port  | 4.38 port  | 2.23 pad   | 2.37 pad   |
 +---------------------------+------------+------------+------------+------------+
-| clk skew, slow (ns)       | 0.40       | 0.45       | 0.46       | 0.38       |
+| clk skew, slow (ns)       | 0.40       | 0.45       | 0.46       | 0.42       |
 +---------------------------+------------+------------+------------+------------+
 | slew and capacitance      | 6, 2       | 6, 11      | 0, 0       | 0, 0       |
 | misses in the core        |            |            |            |            |
@@ -74,9 +77,9 @@ the first two is read from the clk port, 2.14 ns ahead of the pad.
 +---------------------------+------------+------------+------------+------------+
 | antenna violations        | 0          | 1          | 0          | 0          |
 +---------------------------+------------+------------+------------+------------+
-| standard cells            | 24,961     | 24,767     | 25,178     | 26,090     |
+| standard cells            | 24,961     | 24,767     | 25,178     | 25,441     |
 +---------------------------+------------+------------+------------+------------+
-| route stage run time      | 57 s       | 73 s       | 72 s       | 74 s       |
+| route stage run time      | 57 s       | 73 s       | 72 s       | 63 s       |
 +---------------------------+------------+------------+------------+------------+
 
 3 Left open
