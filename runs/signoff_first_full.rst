@@ -41,7 +41,9 @@ following table.
 +--------------------------+---------+------------------------------------------+
 | routing                  | fail    | top_layer, below                         |
 +--------------------------+---------+------------------------------------------+
-| drc, lvs                 | DRC_V   | DRC_F                                    |
+| lvs                      | pass    | 25 of 25 items                           |
++--------------------------+---------+------------------------------------------+
+| drc                      | open    | 35 fill spacing markers so far, below    |
 +--------------------------+---------+------------------------------------------+
 
 In the functional and BIST modes setup slack is +1.114 ns at the slow corner
@@ -76,6 +78,13 @@ and hold slack +0.121 ns at the fast one. The report's failing lines were::
   lockup latch that scan stitching put behind the rclk_e reset
   synchronizer's first stage; stitching must leave synchronizer stages out of
   the chains, which stays in ``signoff/pending``.
+
+- DRC: the kit deck's back-end and extra rules marked 35 places where metal
+  fill stands closer than the fill-to-metal spacing to drawn metal (21 on
+  Metal2, 7 on Metal4, 5 on Metal3, one each on Metal5 and TopMetal1), and
+  the bond pads' Pad.fR markers, which the command does not count. The fill
+  script's keep-out must cover the metal inside the cells and macros too.
+  One extra-rule part of the run had not ended when this record was written.
 
 The project's own checks on the same build: clock insertion 2.373 ns and
 skew 0.422 ns (``make clock_tree``), all eight chains shift (``make
