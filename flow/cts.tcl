@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/load.tcl
 # Wires are estimated from the extraction rules, which put the tree's
 # insertion within 0.05 ns of its extracted value. The plain values of
 # set_wire_rc read it 0.5 ns long.
-set_extraction_rules_file $platform/rcx_patterns.rules
+flow_wire_rules $platform/rcx_patterns.rules
 
 set block   [ord::get_db_block]
 set dbu     [[ord::get_db] getDbuPerMicron]

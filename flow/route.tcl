@@ -8,7 +8,7 @@ set design_in $::env(DESIGN_IN)
 source $::env(FLOW_DIR)/load.tcl
 
 # wire estimates from the extraction rules
-set_extraction_rules_file $platform/rcx_patterns.rules
+flow_wire_rules $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 
 set block   [ord::get_db_block]
@@ -79,10 +79,8 @@ detailed_route -output_drc $reports/route_drc.rpt \
 # extracted, so hold and the limits are repaired again and the changed
 # nets routed anew. The rounds are capped, because a third round stopped
 # the router with an internal error on one netlist.
-repair_routed_timing -rounds $route_repair_rounds -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
-  -route_args [list -droute_time_limit $route_time_limit]
+flow_repair_extracted $route_repair_rounds $hold_margin $limit_margin \
+  $platform/rcx_patterns.rules $route_time_limit
 
 # ----------------------------------------------------------------------------
 # Fill cells
