@@ -126,6 +126,23 @@ def place_fill(area, name, passes, space):
         area = left
     return count
 
+def drop_close(layer, space):
+    """Removes the fill shapes of a layer that stand closer than space to
+    another. Each polygon of an area is filled on its own grid, so where two
+    polygons meet at a corner their shapes can nearly touch, which the kit's
+    fill spacing rules (MxFil.b) mark. Both shapes of such a pair go."""
+    shapes = top.shapes(layout.layer(layer, FILL_DATATYPE))
+    fill = pya.Region(shapes)
+    fill.merged_semantics = False
+    close = fill.space_check(um(space)).polygons(1)
+    if close.is_empty():
+        return 0
+    keep = fill.not_interacting(close)
+    dropped = fill.count() - keep.count()
+    shapes.clear()
+    shapes.insert(keep)
+    return dropped
+
 # ----------------------------------------------------------------------------
 # Activ and GatPoly
 # ----------------------------------------------------------------------------
@@ -165,7 +182,9 @@ for name, layer, width, height, small, space, small_space, clearance, over_macro
         passes.append(([(layer, pya.Box(0, 0, um(small), um(small)))],
                        small + small_space, small + small_space))
     count = place_fill(area, f"fill_{name}", passes, space)
-    print(f"fill: {name}, {count} shapes, {time.time() - started:.0f} s")
+    dropped = drop_close(layer, small_space)
+    print(f"fill: {name}, {count - dropped} shapes ({dropped} dropped),"
+          f" {time.time() - started:.0f} s")
 
 layout.write(out)
 print(f"fill: {out}")
