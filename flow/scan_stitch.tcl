@@ -114,6 +114,31 @@ foreach inst $flops {
   }
 }
 
+# Of those, a synchronizer's first stage proper takes a tie (a reset
+# synchronizer), a flop of another branch, or the pad of an asynchronous
+# input. A flop that captures a timed input, such as a sample pad, is none.
+foreach inst $flops {
+  set synchronizer($inst) 0
+  if {!$first_stage($inst)} {
+    continue
+  }
+  set driver [driver_of [[$inst findITerm D] getNet]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set source [$driver getInst]
+  if {[string match PAD* [[$source getMaster] getType]]} {
+    foreach port $async_ports {
+      if {$source eq [pad_of_port $block $port]} {
+        set synchronizer($inst) 1
+      }
+    }
+  } else {
+    set synchronizer($inst) 1
+  }
+}
+
+
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
@@ -294,13 +319,41 @@ proc chain_end {segments} {
   error "a chain holds only synchronizer first stages"
 }
 
+# No branch segment ends on a first stage either, since the link that leaves
+# a segment runs through a lockup latch, and a synchronizer's first stage
+# must feed its second stage and scan links alone. The last flop of the
+# segment that may end it moves to the end.
+proc segment_ends {segments} {
+  upvar #0 synchronizer synchronizer
+  set result {}
+  foreach segment $segments {
+    if {$synchronizer([lindex $segment end])} {
+      set moved 0
+      for {set position [expr {[llength $segment] - 2}]} {$position >= 0} {incr position -1} {
+        set inst [lindex $segment $position]
+        if {!$synchronizer($inst)} {
+          set segment [linsert [lreplace $segment $position $position] end $inst]
+          set moved 1
+          break
+        }
+      }
+      if {!$moved} {
+        error "a branch segment holds only synchronizer first stages:\
+          [lmap inst $segment {$inst getName}]"
+      }
+    }
+    lappend result $segment
+  }
+  return $result
+}
+
 set tie_high [$db findMaster $tie_high_master]
 set lockup   [$db findMaster $lockup_master]
 set report   {}
 set lockups  0
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set order [concat {*}[separate_sides [chain_end [walk $members($chain) $start($chain)]]]]
+  set order [concat {*}[segment_ends [separate_sides [chain_end [walk $members($chain) $start($chain)]]]]]
 
   # Stitch
   set scan_net   [[$in_pad($chain) findITerm p2c] getNet]

@@ -160,6 +160,8 @@ set scan_main_clock    clk
 set scan_enable_port   scan_en
 set scan_mode_port     test_mode
 set scan_out_net       u_core.scan_out
+# Inputs without a clock, whose pads feed synchronizers
+set async_ports        {start halt rst_n spi_cs_n}
 set lockup_master      sg13g2_dllrq_1
 set tie_high_master    sg13g2_tiehi
 set tie_low_master     sg13g2_tielo
