@@ -12,7 +12,7 @@ Ixworth-SEQ integration notes
 Ixworth-SEQ is delivered as a complete die with its pad ring and seal ring,
 for mounting on the pin-electronics card eight times. It is built in IHP
 SG13G2 with the kit's standard cells, two SRAM types and I/O cells. The die
-is about 3.07 mm square. The pad order of each edge, from its start, is
+is 3.016 mm square. The pad order of each edge, from its start, is
 given by ``pads(IO_WEST)``, ``pads(IO_EAST)``, ``pads(IO_SOUTH)`` and
 ``pads(IO_NORTH)`` in ``flow/settings.tcl``, which the floorplan script
 places as written and the floorplan check holds.

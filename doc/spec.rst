@@ -479,8 +479,16 @@ and a 70 um bond pad), and the I/O cells are 180 um deep. With 45 um on each
 side for the core ring and a routing gap, the die is 2.34 + 2 x (0.14 + 0.18 +
 0.045) = 3.07 mm square. Each edge then has 3.07 - 2 x 0.32 = 2.43 mm between
 the 180 um corner cells. This holds 30 slots of 81 um, each an 80 um pad and a
-1 um filler, so that a supply pad has a filler on both sides. The outline is
-fixed at RTL freeze from the placed cell area.
+1 um filler, so that a supply pad has a filler on both sides.
+
+The outline was fixed at RTL freeze from the placed cell area. The first
+placement of the full RTL filled 50.6% of the 2.34 mm core, that is 2.771
+mm2 of SRAMs and cells. At 53% this needs 5.228 mm2, a square of 2.286 mm,
+which is laid as 4763 sites of 0.48 um by 605 rows of 3.78 um (2286.24 by
+2286.90 um). The die is then 3.016 mm square, and each edge has 2.376 mm
+between the corner cells, which holds 29 slots of 81 um with 14 um of filler
+at either end. One slot fewer on each edge moves drive_g1[6] and drive_g3[6]
+onto the south edge.
 
 8.2 Pads
 --------
@@ -491,22 +499,23 @@ following table.
 +-------+--------+-----+-----+-------+-------+------+------+
 | Edge  | Signal | VDD | VSS | IOVDD | IOVSS | Used | Free |
 +=======+========+=====+=====+=======+=======+======+======+
-| west  | 24     | 1   | 1   | 2     | 2     | 30   | 0    |
+| west  | 23     | 1   | 1   | 2     | 2     | 29   | 0    |
 +-------+--------+-----+-----+-------+-------+------+------+
-| south | 5      | 2   | 2   | 0     | 0     | 9    | 21   |
+| south | 7      | 2   | 2   | 0     | 0     | 11   | 18   |
 +-------+--------+-----+-----+-------+-------+------+------+
-| east  | 24     | 1   | 1   | 2     | 2     | 30   | 0    |
+| east  | 23     | 1   | 1   | 2     | 2     | 29   | 0    |
 +-------+--------+-----+-----+-------+-------+------+------+
-| north | 10     | 1   | 1   | 0     | 0     | 12   | 18   |
+| north | 10     | 1   | 1   | 0     | 0     | 12   | 17   |
 +-------+--------+-----+-----+-------+-------+------+------+
-| total | 63     | 5   | 5   | 4     | 4     | 81   | 39   |
+| total | 63     | 5   | 5   | 4     | 4     | 81   | 35   |
 +-------+--------+-----+-----+-------+-------+------+------+
 
-The west edge carries drive_g0, sample_g0, drive_g1[6:0], sample_g1[2:0],
+The west edge carries drive_g0, sample_g0, drive_g1[5:0], sample_g1[2:0],
 fclk_w and rclk_w, with group 0 at the north end and the two clocks between
-the groups. drive_g1[7] and sample_g1[3] wrap onto the west end of the south
-edge. The east edge mirrors this for groups 2 and 3 with fclk_e and rclk_e,
-and drive_g3[7] and sample_g3[3] wrap onto the east end of the south edge. The
+the groups. drive_g1[7:6] and sample_g1[3] wrap onto the west end of the
+south edge. The east edge mirrors this for groups 2 and 3 with fclk_e and
+rclk_e, and drive_g3[7:6] and sample_g3[3] wrap onto the east end of the
+south edge. The
 south edge has clk at its centre between two core VDD and two core VSS pads.
 The north edge carries spi_sck, spi_cs_n, spi_mosi, spi_miso, start, halt,
 fail, rst_n, scan_en and test_mode with one core VDD and one core VSS pad.
@@ -527,8 +536,8 @@ the south strip in MX, which turns all pin edges toward the middle band. The
 macros stand flush with the north and south core edges and 120 um in from the
 west and east ones, which leaves 80 um of rows beside them, outside their
 halo, for the registers next to the pads. The band between the strips is then
-2340 - 2 x 626.70 = 1087 um tall, and the gap between the two macros of a
-strip is 2340 - 2 x (120 + 784.48) = 531 um wide. The other placement rules
+2286.90 - 2 x 626.70 = 1033 um tall, and the gap between the two macros of
+a strip is 2286.24 - 2 x (120 + 784.48) = 477 um wide. The other placement rules
 are:
 
 - Each group's logic sits in the band against the pin edge of its vector SRAM,

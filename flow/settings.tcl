@@ -21,16 +21,18 @@ set dont_use {
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The core is 4875 sites of 0.48 um by 619 rows of 3.78 um (2340.0 by
-# 2339.82 um), in which the SRAMs (2.29 mm2) and about 0.6 mm2 of cells fill
-# 53 %. Its corner sits on the row grid, which counts from the die origin,
-# and so on the track grid of Metal1 to Metal5 (0.48 by 0.42 um). Outside it
-# lie 44.8 um for the core ring, the I/O cells (180 um) and the seal ring
-# offset with the bond pad (140 um), which makes a die of 3070 um.
-set die_size           3070.0
+# The outline is fixed at RTL freeze. The first placement of the full RTL
+# filled 50.6 % of a core of 2340 um (2.771 mm2 of SRAMs and cells), so a
+# square core at the 53 % start holds 5.228 mm2: 4763 sites of 0.48 um by
+# 605 rows of 3.78 um (2286.24 by 2286.90 um). Its corner sits on the row
+# grid, which counts from the die origin, and so on the track grid of Metal1
+# to Metal5 (0.48 by 0.42 um). Outside it lie at least 44.8 um for the core
+# ring, the I/O cells (180 um) and the seal ring offset with the bond pad
+# (140 um), which makes a die of 3016 um.
+set die_size           3016.0
 set core_origin        {364.8 362.88}
-set core_sites         4875
-set core_rows          619
+set core_sites         4763
+set core_rows          605
 set site               CoreSite
 set track_pitch        {0.48 0.42}
 
@@ -41,18 +43,18 @@ set signal_layers      Metal2-TopMetal1
 # Pad ring
 # ----------------------------------------------------------------------------
 
-# Each edge holds 30 slots of 81 um between the corners (2430 um), an 80 um
-# pad and a 1 um filler each, so that every supply pad has a filler on both
-# sides. Edges are listed from their start: west to east for north and south,
+# Each edge holds 29 slots of 81 um, an 80 um pad and a 1 um filler each,
+# centred between the corners (2376 um) with 14 um of filler at either end,
+# so that every supply pad has a filler on both sides. Edges are listed from their start: west to east for north and south,
 # south to north for west and east. A dot is an empty slot, a supply pad is
 # named by its net, and a signal pad by the port that it serves.
 set pad_offset         140.0
 set pad_depth          180.0
 set pad_pitch          81.0
-set pad_first          321.0
+set pad_first          334.0
 
 set pads(IO_WEST) {
-  drive_g1[6] sample_g1[2] drive_g1[5] drive_g1[4] sample_g1[1] drive_g1[3]
+  sample_g1[2] drive_g1[5] drive_g1[4] sample_g1[1] drive_g1[3]
   drive_g1[2] sample_g1[0] drive_g1[1] drive_g1[0] IOVDD IOVSS VSS rclk_w
   fclk_w VDD sample_g0[3] drive_g0[7] drive_g0[6] sample_g0[2] drive_g0[5]
   drive_g0[4] sample_g0[1] drive_g0[3] drive_g0[2] sample_g0[0] drive_g0[1]
@@ -60,7 +62,7 @@ set pads(IO_WEST) {
 }
 
 set pads(IO_EAST) {
-  drive_g3[6] sample_g3[2] drive_g3[5] drive_g3[4] sample_g3[1] drive_g3[3]
+  sample_g3[2] drive_g3[5] drive_g3[4] sample_g3[1] drive_g3[3]
   drive_g3[2] sample_g3[0] drive_g3[1] drive_g3[0] IOVDD IOVSS VSS rclk_e
   fclk_e VDD sample_g2[3] drive_g2[7] drive_g2[6] sample_g2[2] drive_g2[5]
   drive_g2[4] sample_g2[1] drive_g2[3] drive_g2[2] sample_g2[0] drive_g2[1]
@@ -68,13 +70,13 @@ set pads(IO_EAST) {
 }
 
 set pads(IO_SOUTH) {
-  drive_g1[7] sample_g1[3] . . . . . . VSS VDD . . . . clk . . . . VDD VSS .
-  . . . . . . sample_g3[3] drive_g3[7]
+  drive_g1[6] drive_g1[7] sample_g1[3] . . . . . VSS VDD . . . . clk . . . .
+  VDD VSS . . . . . sample_g3[3] drive_g3[7] drive_g3[6]
 }
 
 set pads(IO_NORTH) {
   . . . . . . . . . VDD scan_en test_mode rst_n spi_sck spi_cs_n spi_mosi
-  spi_miso start halt fail VSS . . . . . . . . .
+  spi_miso start halt fail VSS . . . . . . . .
 }
 
 set supply_masters(VDD)   sg13g2_IOPadVdd
@@ -103,14 +105,14 @@ set macro_halo         40.0
 
 #   instance                              orientation  x        y
 set macros {
-  *u_group0.u_mem_vector.u_sram           R0            484.80  2075.22
-  *u_group2.u_mem_vector.u_sram           R0           1800.48  2075.22
+  *u_group0.u_mem_vector.u_sram           R0            484.80  2022.30
+  *u_group2.u_mem_vector.u_sram           R0           1746.72  2022.30
   *u_group1.u_mem_vector.u_sram           MX            484.80   362.88
-  *u_group3.u_mem_vector.u_sram           MX           1800.48   362.88
-  *u_group0.u_mem_faillog.u_sram          MX            666.72  1542.24
-  *u_group2.u_mem_faillog.u_sram          MX           1986.72  1542.24
-  *u_group1.u_mem_faillog.u_sram          R0            666.72  1330.56
-  *u_group3.u_mem_faillog.u_sram          R0           1986.72  1330.56
+  *u_group3.u_mem_vector.u_sram           MX           1746.72   362.88
+  *u_group0.u_mem_faillog.u_sram          MX            666.72  1515.78
+  *u_group2.u_mem_faillog.u_sram          MX           1932.96  1515.78
+  *u_group1.u_mem_faillog.u_sram          R0            666.72  1304.10
+  *u_group3.u_mem_faillog.u_sram          R0           1932.96  1304.10
 }
 
 # Registers of the channel pads and the test clock muxes sit beside their
@@ -126,8 +128,8 @@ set clock_mux_input    A0
 
 #   region       x0       y0       x1       y1       members
 set regions {
-  north_gap    {1309.28 2035.22 1760.48 2702.70}  {*u_spi.*}
-  clock_root   {1415.04  362.88 1574.88  404.46}  {*u_clk_rst.*enable_q*
+  north_gap    {1309.28 1982.30 1706.72 2649.78}  {*u_spi.*}
+  clock_root   {1428.00  362.88 1587.84  404.46}  {*u_clk_rst.*enable_q*
                                                    *u_clk_rst.u_reset_core.*}
 }
 
