@@ -16,6 +16,8 @@ RTL_FILES   ?= $(filter %_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)) \
                $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FUNC    ?= constraints/func.sdc
 SDC_BIST    ?= constraints/bist.sdc
+SDC_SHIFT   ?= constraints/shift.sdc
+SDC_REPAIR  ?= constraints/repair.sdc
 SDC_ALL     := $(sort $(wildcard $(dir $(SDC_FUNC))*.sdc))
 FLOW_DIR    ?= flow
 RUNS        := runs
@@ -52,7 +54,7 @@ define run_stage
 endef
 
 FORCE:
-.PHONY: FORCE all synth floorplan global place cts route finish gds image check ci clean
+.PHONY: FORCE all synth floorplan global place cts route eco finish gds image check ci clean
 
 FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/load.tcl tools/tools.mk $(PNR_HOOK)
 
@@ -69,7 +71,8 @@ CTS_INPUTS       := $(BUILD)/place.odb $(SDC_ALL) $(FLOW_COMMON) \
                     $(addprefix $(FLOW_DIR)/,cts.tcl report_clock.tcl report_timing.tcl)
 ROUTE_INPUTS     := $(BUILD)/cts.odb $(SDC_ALL) $(FLOW_COMMON) \
                     $(addprefix $(FLOW_DIR)/,route.tcl report_timing.tcl)
-FINISH_INPUTS    := $(BUILD)/route.odb $(SDC_ALL) $(FLOW_COMMON) \
+ECO_INPUTS       := $(BUILD)/route.odb $(SDC_ALL) $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl
+FINISH_INPUTS    := $(BUILD)/eco.odb $(SDC_ALL) $(FLOW_COMMON) \
                     $(addprefix $(FLOW_DIR)/,finish.tcl report_clock.tcl report_timing.tcl)
 GDS_INPUTS       := $(BUILD)/final.def $(FLOW_DIR)/settings.tcl \
                     $(addprefix $(FLOW_DIR)/,stream.py fill.py)
@@ -86,7 +89,9 @@ $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
 	$(call sum_inputs,$(CTS_INPUTS))
 $(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
 	$(call sum_inputs,$(ROUTE_INPUTS))
-$(BUILD)/finish.sum: $(BUILD)/route.odb FORCE
+$(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
+	$(call sum_inputs,$(ECO_INPUTS))
+$(BUILD)/finish.sum: $(BUILD)/eco.odb FORCE
 	$(call sum_inputs,$(FINISH_INPUTS))
 $(BUILD)/gds.sum: $(BUILD)/final.odb FORCE
 	$(call sum_inputs,$(GDS_INPUTS))
@@ -103,6 +108,7 @@ global: $(BUILD)/global.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds $(RUNS)/$(TOP)_final.png $(RUNS)/$(TOP)_congestion.png
 gds: $(BUILD)/final.gds
 
@@ -129,15 +135,20 @@ $(BUILD)/place.odb: $(BUILD)/place.sum
 	  $(PNR) $(FLOW_DIR)/report_mode.tcl > $(BUILD)/logs/place_bist.log 2>&1; fi
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
-	$(call run_stage,DESIGN_IN=$(BUILD)/place.odb SDC_FILES=$(SDC_FUNC) \
+	$(call run_stage,DESIGN_IN=$(BUILD)/place.odb SDC_FILES="$(SDC_FUNC) $(SDC_REPAIR)" \
 	  $(PNR) $(FLOW_DIR)/cts.tcl,cts)
 
 $(BUILD)/route.odb: $(BUILD)/route.sum
-	$(call run_stage,DESIGN_IN=$(BUILD)/cts.odb SDC_FILES=$(SDC_FUNC) \
+	$(call run_stage,DESIGN_IN=$(BUILD)/cts.odb SDC_FILES="$(SDC_FUNC) $(SDC_REPAIR)" \
 	  $(PNR) $(FLOW_DIR)/route.tcl,route)
 
+# The scan shift mode's own hold paths are repaired on the routed die.
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	$(call run_stage,DESIGN_IN=$(BUILD)/route.odb SDC_FILES=$(SDC_SHIFT) \
+	  $(PNR) $(FLOW_DIR)/eco.tcl,eco)
+
 $(BUILD)/final.odb: $(BUILD)/finish.sum
-	$(call run_stage,DESIGN_IN=$(BUILD)/route.odb SDC_FILES=$(SDC_FUNC) \
+	$(call run_stage,DESIGN_IN=$(BUILD)/eco.odb SDC_FILES=$(SDC_FUNC) \
 	  $(PNR) $(FLOW_DIR)/finish.tcl,finish)
 
 # The kit's seal ring script, the cell layouts streamed in over the final
