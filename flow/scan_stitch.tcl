@@ -92,52 +92,64 @@ foreach name [lsort -unique [lmap inst $flops {set branch($inst)}]] {
   }
 }
 
-# A flop whose data come from a pad, a tie cell or a flop of another branch
-# may be a synchronizer's first stage, and never ends a chain.
-foreach inst $flops {
-  set first_stage($inst) 0
+# The data of a flop come from the first driver ahead of its D pin that is
+# no buffer or inverter. Repair buffers a shared tie net, for one.
+proc data_source {inst} {
+  upvar #0 buffer_masters buffer_masters
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    continue
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    set through 0
+    foreach pattern $buffer_masters {
+      if {[string match $pattern $master]} {
+        set through 1
+      }
+    }
+    if {!$through} {
+      return $source
+    }
+    set net [[$source findITerm A] getNet]
   }
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    set first_stage($inst) 1
-    continue
-  }
-  set source [$driver getInst]
-  set source_master [[$source getMaster] getName]
-  if {[string match PAD* [[$source getMaster] getType]]
-      || [string match sg13g2_tie* $source_master]
-      || ($source_master in $scan_masters && $branch($source) ne $branch($inst))} {
-    set first_stage($inst) 1
-  }
+  return NULL
 }
 
-# Of those, a synchronizer's first stage proper takes a tie (a reset
+# A flop whose data come from a pad, a constant or a flop of another branch
+# may be a synchronizer's first stage, and never ends a chain. Of those, a
+# synchronizer's first stage proper takes a constant (a reset
 # synchronizer), a flop of another branch, or the pad of an asynchronous
-# input. A flop that captures a timed input, such as a sample pad, is none.
+# input, and ends no branch segment either. A flop that captures a timed
+# input, such as a sample pad, is none.
 foreach inst $flops {
+  set first_stage($inst)  0
   set synchronizer($inst) 0
-  if {!$first_stage($inst)} {
+  if {[[$inst findITerm D] getNet] eq "NULL"} {
     continue
   }
-  set driver [driver_of [[$inst findITerm D] getNet]]
-  if {$driver eq "NULL"} {
+  set source [data_source $inst]
+  if {$source eq "NULL"} {
+    set first_stage($inst)  1
+    set synchronizer($inst) 1
     continue
   }
-  set source [$driver getInst]
+  set source_master [[$source getMaster] getName]
   if {[string match PAD* [[$source getMaster] getType]]} {
+    set first_stage($inst) 1
     foreach port $async_ports {
       if {$source eq [pad_of_port $block $port]} {
         set synchronizer($inst) 1
       }
     }
-  } else {
+  } elseif {[string match sg13g2_tie* $source_master]
+      || ($source_master in $scan_masters && $branch($source) ne $branch($inst))} {
+    set first_stage($inst)  1
     set synchronizer($inst) 1
   }
 }
-
 
 # ----------------------------------------------------------------------------
 # Chains
