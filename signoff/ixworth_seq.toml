@@ -181,17 +181,26 @@ from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 
 sources.VDD = [
-  ["TopMetal1",  333.30, 1576.00],   # u_pad_vdd_0, west
-  ["TopMetal1", 2736.30, 1576.00],   # u_pad_vdd_1, east
-  ["TopMetal2", 1090.00,  331.38],   # u_pad_vdd_2, south
-  ["TopMetal2", 1900.00,  331.38],   # u_pad_vdd_3, south
-  ["TopMetal2", 1090.00, 2734.20],   # u_pad_vdd_4, north
+  ["TopMetal1",  333.30, 1508.00],   # u_pad_vdd_0, west
+  ["TopMetal1", 2682.54, 1508.00],   # u_pad_vdd_1, east
+  ["TopMetal2", 1103.00,  331.38],   # u_pad_vdd_2, south
+  ["TopMetal2", 1913.00,  331.38],   # u_pad_vdd_3, south
+  ["TopMetal2", 1103.00, 2681.28],   # u_pad_vdd_4, north
 ]
 
 sources.VSS = [
-  ["TopMetal1",  353.30, 1333.00],   # u_pad_vss_0, west
-  ["TopMetal1", 2716.30, 1333.00],   # u_pad_vss_1, east
-  ["TopMetal2", 1009.00,  351.38],   # u_pad_vss_2, south
-  ["TopMetal2", 1981.00,  351.38],   # u_pad_vss_3, south
-  ["TopMetal2", 1981.00, 2714.20],   # u_pad_vss_4, north
+  ["TopMetal1",  353.30, 1265.00],   # u_pad_vss_0, west
+  ["TopMetal1", 2662.54, 1265.00],   # u_pad_vss_1, east
+  ["TopMetal2", 1022.00,  351.38],   # u_pad_vss_2, south
+  ["TopMetal2", 1994.00,  351.38],   # u_pad_vss_3, south
+  ["TopMetal2", 1994.00, 2661.28],   # u_pad_vss_4, north
 ]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules take over an hour on a 3 mm die, and a release run
+# leaves them out at this size. They are not run.
+[decks]
+extra_rules = false
