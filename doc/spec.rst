@@ -407,7 +407,10 @@ after BIST ends.
 ----------
 
 At least 90% of flops must sit behind a clock gate, either a root gate or one
-that synthesis infers. The flops outside any gate are the ungated registers of
+that synthesis infers. In spi_regs the request fields and the configuration
+registers sit behind an instantiated gate that opens only while a request is
+taken in or executed, and in reset, so that the gates that synthesis infers
+for them stop between requests. The flops outside any gate are the ungated registers of
 section 3.2 and the spi_sck domain, whose clock runs only during frames but
 passes no gate. The gating-share script counts them on the final netlist.
 

@@ -229,6 +229,7 @@ module seq_core #(
     .rst_n              (rst_n),
     .rst_core_n         (rst_core_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .spi_clk            (spi_clk),
     .spi_cs_n           (spi_cs_n),
     .spi_mosi           (spi_mosi),

@@ -8,6 +8,7 @@ module spi_port (
   input  logic              rst_n,
   input  logic              rst_core_n,
   input  logic              test_mode,
+  input  logic              scan_en,
 
   // pins
   input  logic              spi_clk,
@@ -134,6 +135,7 @@ module spi_port (
   spi_regs u_regs (
     .clk                (clk_core),
     .rst_n              (rst_core_n),
+    .scan_en            (scan_en),
     .request            (request),
     .command            (command),
     .address            (address),

@@ -7,6 +7,7 @@ module spi_regs
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // held request from the SPI clock
   input  logic              request,
@@ -119,9 +120,30 @@ module spi_regs
     .q     (request_sync)
   );
 
+  // ==========================================================================
+  // Register clock
+  // ==========================================================================
+
+  // The request fields and the configuration registers change only while a
+  // request is taken in or executed, so their clock stops between requests
+  // and the always-open core branch stays small at idle. The gate is open in
+  // reset, so that a two-state simulation resets them at a clock edge.
+  logic regs_enable;
+  logic regs_clk;
+
+  assign regs_enable = (state_q == SETTLE) || (state_q == EXECUTE) ||
+                       (request_sync != request_seen_q) || !rst_n;
+
+  clock_gate u_gate_regs (
+    .clk       (clk),
+    .enable    (regs_enable),
+    .scan_en   (scan_en),
+    .gated_clk (regs_clk)
+  );
+
   // The held command, address and data are stable from the request toggle
   // until the next frame, so they are taken here without a synchronizer.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen_q <= 1'b0;
       command_q      <= '0;
@@ -354,7 +376,7 @@ module spi_regs
   assign register_write = (state_q == EXECUTE) && (command_q == CMD_REG_WRITE);
   assign group_write    = register_write && group_register && !group_busy[register_group];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
       side_enable <= '0;
       run_mask    <= '0;
@@ -366,7 +388,7 @@ module spi_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_words <= 11'd2047;
     end else if (register_write && (address_q == REG_BIST_WORDS) && !bist_busy && !bist_request) begin
@@ -403,7 +425,7 @@ module spi_regs
   end
 
   // group configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int group = 0; group < 4; group++) begin
         cfg_start_addr[group] <= '0;
