@@ -76,7 +76,8 @@
       "+test=phase",
       "+test=one_group",
       "+test=idle",
-      "+test=bist"
+      "+test=bist",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

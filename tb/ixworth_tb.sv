@@ -185,6 +185,7 @@ module ixworth_tb;
   function automatic void check_cycle();
     bit [3:0]   level [GROUPS];
     logic [7:0] pins [GROUPS];
+    bit [7:0]   compared;
     longint     t;
     bit         found;
     t       = cycle;
@@ -192,9 +193,13 @@ module ixworth_tb;
     pins[1] = drive_g1;
     pins[2] = drive_g2;
     pins[3] = drive_g3;
+
+    // In test mode the scan chain outputs take channel 0's drive bits, so
+    // those bits are read as off and left out of the compare.
+    compared = test_mode ? 8'hFC : 8'hFF;
     foreach (pins[g]) begin
-      if ($isunknown(pins[g])) fail_now($sformatf("drive_g%0d is unknown", g));
-      seen[g] = pins[g];
+      if ($isunknown(pins[g] & compared)) fail_now($sformatf("drive_g%0d is unknown", g));
+      seen[g] = (pins[g] & compared) | (ALL_OFF & ~compared);
     end
 
     // start that only the pins can place
@@ -249,7 +254,7 @@ module ixworth_tb;
     model.step_levels(t, level);
 
     foreach (seen[g]) begin
-      if (seen[g] != model.group[g].codes) begin
+      if (((seen[g] ^ model.group[g].codes) & compared) != 0) begin
         for (int k = 0; k < GROUPS; k++) begin
           $display("  group %0d: pins %s, model %s, model line %0d, state %0d", k, code_text(seen[k]),
                    code_text(model.group[k].codes), model.group[k].address_out, model.group[k].state);
@@ -415,6 +420,12 @@ module ixworth_tb;
     model_device.set_mode(g, mode);
     if (g < 2) west.device.set_mode(g, mode);
     else east.device.set_mode(g, mode);
+  endfunction
+
+  function automatic void set_level(int g, bit [3:0] level);
+    model_device.fixed_level[g] = level;
+    if (g < 2) west.device.fixed_level[g] = level;
+    else east.device.fixed_level[g] = level;
   endfunction
 
   function automatic bit [3:0] pin_level(int g, longint t);
@@ -1551,6 +1562,58 @@ module ixworth_tb;
   endtask
 
   // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // With test_mode high and scan_en low the chip runs as in functional use,
+  // but clk replaces the returned clocks. Both cards stop their clocks and
+  // then return high levels, so a side left on its stopped clock keeps the
+  // low levels in its FIFO and fails every compare of these programs.
+  // Channel 0 is not compared, because the card sees the scan output there.
+  task automatic run_test_mode();
+    for (int g = 0; g < GROUPS; g++) begin
+      spi.line_write(g, 0, make_line(16'h3314, OP_RPT, 32'd30));
+      spi.line_write(g, 1, make_line(16'h3134, OP_HALT));
+      spi.line_write(g, 2, make_line(16'h1334));
+    end
+    spi.reg_write(REG_CONTROL, 32'h0000_00F3);
+    settle();
+    repeat (40) @(negedge clk);
+
+    west.stopped = 1'b1;
+    east.stopped = 1'b1;
+    for (int g = 0; g < GROUPS; g++) set_level(g, 4'hF);
+    repeat (4) @(negedge clk);
+    #0.1;
+    test_mode = 1'b1;
+    repeat (40) @(negedge clk);
+    pulse_start();
+    wait_parked();
+    #0.1;
+    test_mode    = 1'b0;
+    west.stopped = 1'b0;
+    east.stopped = 1'b0;
+
+    // The SPI shift logic ran on clk, so the next frame must wait until
+    // spi_cs_n high has reset it, and the write status of the last frame is
+    // not defined.
+    repeat (4) @(negedge clk);
+    spi.chip_reset();
+    for (int g = 0; g < GROUPS; g++) begin
+      if (model.group[g].failed() || model.group[g].vector_count != 33) begin
+        fail_now("the model ran other vectors in test mode");
+      end
+      spi.check_counts(g);
+    end
+
+    // sides restarted on their returned clocks
+    spi.reg_write(REG_CONTROL, 32'h0000_00F0);
+    spi.reg_write(REG_CONTROL, 32'h0000_00F3);
+    spi.check_status();
+    settle();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1581,6 +1644,14 @@ module ixworth_tb;
     clear_spans();
     problems = seq_model::self_check();
     if (problems != 0) fail_now($sformatf("model self-check: %0d problems", problems));
+
+    // A two-state start may begin with rst_n already low, which gives the
+    // SPI clock's flops no reset edge. A few spi_sck pulses with spi_cs_n
+    // high reset them at their clock edges, as a card's shared SPI clock
+    // does.
+    fork
+      host.idle_clocks(2);
+    join_none
     @(posedge clk);
     checking = 1'b1;
 
@@ -1608,6 +1679,7 @@ module ixworth_tb;
       "resets":     run_resets();
       "phase":      run_phase();
       "bist":       run_bist();
+      "test_mode":  run_test_mode();
       default:      fail_now($sformatf("unknown test %s", test_name));
     endcase
 

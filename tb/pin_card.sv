@@ -29,6 +29,7 @@ module pin_card (
   real       phase_low_ns       = 0.05;
   real       phase_high_ns      = 22.0;
   real       sample_delay_ns    = 1.5;
+  bit        stopped            = 1'b0;
   pin_device device             = new();
 
   // ==========================================================================
@@ -63,14 +64,15 @@ module pin_card (
   // Each returned edge k follows clk edge k by the phase and carries the
   // levels of cycle k - round_trip, as a card does that sends its clock back
   // with its data. A phase above one period keeps the edge order, so the
-  // drift can cross the clk edge without a jump.
+  // drift can cross the clk edge without a jump. A stopped card holds rclk
+  // low and goes on changing the levels.
   always @(posedge clk) begin
     automatic longint edge_index = cycle + 1;
     automatic real    delay      = phase_ns;
     fork
       begin
         #(delay);
-        rclk = 1'b1;
+        rclk = !stopped;
         #(sample_delay_ns);
         sample_first  = level_at(0, edge_index - round_trip);
         sample_second = level_at(1, edge_index - round_trip);

@@ -23,6 +23,16 @@ module spi_host (
     spi_mosi = 1'b0;
   end
 
+  // clock pulses with spi_cs_n high, which the slave ignores
+  task automatic idle_clocks(input int count);
+    for (int i = 0; i < count; i++) begin
+      #(half_period_ns);
+      spi_sck = 1'b1;
+      #(half_period_ns);
+      spi_sck = 1'b0;
+    end
+  endtask
+
   // In mode 0 MOSI changes after the falling edge and both sides sample on
   // the rising edge. The stream holds the frame from bit 207 down. Fewer than
   // 104 bits cut the frame short, and more keep spi_cs_n low past its end.
