@@ -150,15 +150,15 @@ def drop_close(layer, space):
 # One pattern holds an Activ square and a GatPoly bar beside it, and smaller
 # Activ squares take what it leaves. All stay off every cell, so no device
 # layer lies over a cell.
-activ_size, poly_width, small, space = device
+activ_size, poly_width, overhang, small, space, row_space = device
 started = time.time()
 area = inner - outlines.sized(um(cell_clearance)) - seal.sized(um(cell_clearance))
 activ = pya.Box(0, 0, um(activ_size), um(activ_size))
 poly_x = activ_size + space
-poly = pya.Box(um(poly_x), 0, um(poly_x + poly_width), um(activ_size))
+poly = pya.Box(um(poly_x), -um(overhang), um(poly_x + poly_width), um(activ_size + overhang))
 square = pya.Box(0, 0, um(small), um(small))
 passes = [
-    ([(1, activ), (5, poly)], poly_x + poly_width + space, activ_size + space),
+    ([(1, activ), (5, poly)], poly_x + poly_width + space, activ_size + row_space),
     ([(1, square)], small + space, small + space),
 ]
 count = place_fill(area, "fill_device", passes, space)

@@ -260,14 +260,17 @@ set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Fill starts 30 um inside the die edge, clear of the seal ring's metal, and
 # is placed in tiles of 50 um, each on its own offset. The device pattern is a
-# 5 um Activ square with a 1 um GatPoly bar beside it, 1.2 um apart and off
-# every cell, so that no device layer lies over a cell. A second pass puts
-# 2 um squares into what the first one leaves.
+# 5 um Activ square with a 1.6 um GatPoly bar 1.1 um beside it, reaching
+# 0.1 um past the square at top and bottom, in rows 1 um apart, and off every
+# cell, so that no device layer lies over a cell. A second pass puts 2 um
+# Activ squares into what the first one leaves. On the 3016 um die a 1 um
+# bar left GatPoly at 14.85 % against the kit's 15 % least, with Activ at
+# 35.37 % against 35 %, so the bar grew and the rows closed up.
 set fill_edge           30.0
 set fill_tile           50.0
 set fill_cell_clearance 1.2
-#                       Activ  GatPoly  small  space
-set fill_device         {5.0   1.0      2.0    1.2}
+#                       Activ  GatPoly  overhang  small  space  row_space
+set fill_device         {5.0   1.6      0.1       2.0    1.1    1.0}
 
 # Metal fill keeps its clearance off the drawn metal of its layer and off
 # the pad ring, and the SRAMs' own layers get none over the SRAMs. Between
