@@ -16,8 +16,6 @@ RTL_FILES   ?= $(filter %_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)) \
                $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FUNC    ?= constraints/func.sdc
 SDC_BIST    ?= constraints/bist.sdc
-SDC_SHIFT   ?= constraints/shift.sdc
-SDC_REPAIR  ?= constraints/repair.sdc
 SDC_ALL     := $(sort $(wildcard $(dir $(SDC_FUNC))*.sdc))
 FLOW_DIR    ?= flow
 RUNS        := runs
@@ -135,16 +133,17 @@ $(BUILD)/place.odb: $(BUILD)/place.sum
 	  $(PNR) $(FLOW_DIR)/report_mode.tcl > $(BUILD)/logs/place_bist.log 2>&1; fi
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
-	$(call run_stage,DESIGN_IN=$(BUILD)/place.odb SDC_FILES="$(SDC_FUNC) $(SDC_REPAIR)" \
+	$(call run_stage,DESIGN_IN=$(BUILD)/place.odb SDC_FILES=$(SDC_FUNC) \
 	  $(PNR) $(FLOW_DIR)/cts.tcl,cts)
 
 $(BUILD)/route.odb: $(BUILD)/route.sum
-	$(call run_stage,DESIGN_IN=$(BUILD)/cts.odb SDC_FILES="$(SDC_FUNC) $(SDC_REPAIR)" \
+	$(call run_stage,DESIGN_IN=$(BUILD)/cts.odb SDC_FILES=$(SDC_FUNC) \
 	  $(PNR) $(FLOW_DIR)/route.tcl,route)
 
-# The scan shift mode's own hold paths are repaired on the routed die.
+# Hold that the final extraction still finds short is repaired on the
+# routed die.
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
-	$(call run_stage,DESIGN_IN=$(BUILD)/route.odb SDC_FILES=$(SDC_SHIFT) \
+	$(call run_stage,DESIGN_IN=$(BUILD)/route.odb SDC_FILES=$(SDC_FUNC) \
 	  $(PNR) $(FLOW_DIR)/eco.tcl,eco)
 
 $(BUILD)/final.odb: $(BUILD)/finish.sum

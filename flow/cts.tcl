@@ -56,6 +56,83 @@ estimate_parasitics -placement
 
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
+# The tree builder drives small clusters behind the inferred gates with
+# buf_1 and buf_2, and one such leaf of five flops broke the 150 ps clock
+# pin slew at sign-off. Leaves of a few sinks or more get a stronger cell.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] ni $weak_leaf_buffers} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr sinks
+    }
+  }
+  if {$sinks >= $leaf_min_sinks} {
+    replace_cell [get_cells [$inst getName]] $leaf_buffer
+    incr upsized
+  }
+}
+puts "cts: $upsized leaf buffers of $leaf_min_sinks sinks or more upsized to $leaf_buffer"
+
+# An inferred gate that drives its flops without a tree gets the same cell
+# behind it, since the gate cell is weaker still.
+set buffered 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_gate_masters || [string match $root_gates [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr sinks
+    }
+  }
+  if {$sinks >= $leaf_min_sinks} {
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell $leaf_buffer -net $net \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name gate_leaf -net_name gate_leaf
+    incr buffered
+  }
+}
+puts "cts: $buffered clock gates of $leaf_min_sinks sinks or more buffered"
+
+# The unit regions are fences, and tree buffers join no group, so the SPI
+# port's leaf buffers were legalized outside its fence, up to 270 um from
+# their flops, and broke the clock pin slew. A buffer whose sinks all lie
+# in one region joins it, leaves first.
+set joined 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match gate_leaf* [$inst getName]]} {
+      continue
+    }
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set groups {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set group [[$iterm getInst] getGroup]
+        lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
+      }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && $groups ne "none"} {
+      [$block findGroup $groups] addInst $inst
+      incr joined
+      set changed 1
+    }
+  }
+}
+puts "cts: $joined tree buffers joined the region of their sinks"
+
 # ----------------------------------------------------------------------------
 # Forwarded clocks
 # ----------------------------------------------------------------------------
@@ -119,6 +196,7 @@ foreach sdc $sdc_files {
 set_propagated_clock [all_clocks]
 set_timing_derate -early [expr {1.0 - $ocv_derate}]
 set_timing_derate -late  [expr {1.0 + $ocv_derate}]
+read_repair_modes
 
 # ----------------------------------------------------------------------------
 # Setup

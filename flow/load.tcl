@@ -81,6 +81,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 }
 
 set sdc_files $::env(SDC_FILES)
+set_mode func
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
@@ -88,6 +89,33 @@ foreach sdc $sdc_files {
 # Derates of 5 % on cells and nets, early and late, as sign-off applies.
 set_timing_derate -early [expr {1.0 - $ocv_derate}]
 set_timing_derate -late  [expr {1.0 + $ocv_derate}]
+
+# The modes that repair sees beside the functional one, each with a slow
+# and a fast scene. They are read once the tree is built, because their
+# clocks pass the test clock muxes, and commands then return to func.
+proc read_repair_modes {} {
+  global repair_modes ocv_derate
+  set slow_libs {}
+  set fast_libs {}
+  foreach lib [get_libs *] {
+    set name [get_name $lib]
+    if {[string match *slow* $name]} {
+      lappend slow_libs $name
+    } elseif {[string match *fast* $name]} {
+      lappend fast_libs $name
+    }
+  }
+  foreach {mode sdc} $repair_modes {
+    read_sdc -mode $mode $sdc
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    set_timing_derate -early [expr {1.0 - $ocv_derate}]
+    set_timing_derate -late  [expr {1.0 + $ocv_derate}]
+  }
+  set_mode func
+}
 
 source $platform/setRC.tcl
 

@@ -10,6 +10,7 @@ source $::env(FLOW_DIR)/load.tcl
 # wire estimates from the extraction rules
 flow_wire_rules $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
+read_repair_modes
 
 set block   [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports

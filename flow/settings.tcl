@@ -206,6 +206,11 @@ set path_report_count  10
 set cts_cluster_size    8
 set cts_max_skew        0.3
 
+# Leaf buffers of three sinks or more are at least buf_4.
+set weak_leaf_buffers   {sg13g2_buf_1 sg13g2_buf_2}
+set leaf_buffer         sg13g2_buf_4
+set leaf_min_sinks      3
+
 # Each forwarded clock reaches the input of its pad 0.5 ns ahead of the mean
 # clock of its output registers at the slow corner. The chain to the pad has
 # a buffer about every 400 um, and delay cells, longest first, make up the
@@ -222,6 +227,15 @@ set delay_cells {
 # Hold is repaired at the fast corner with 0.1 ns in hand, which the SRAMs'
 # hold checks need at sign-off.
 set hold_margin         0.1
+
+# From the tree on, repair also sees the scan shift mode, whose hold paths
+# (scan inputs, trigger pins, the BIST data in test mode) the functional
+# constraints do not time, while the functional bounds on the same pins
+# stay in view.
+#   mode    constraints
+set repair_modes {
+  shift   constraints/shift.sdc
+}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -250,6 +264,9 @@ set route_time_limit    5400
 # extracted wires then use up. Repair on extracted wires takes two rounds.
 set limit_margin        10
 set route_repair_rounds 2
+# The last repair on the routed die takes one round, since a second one
+# stopped the router with the same internal error.
+set eco_repair_rounds   1
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      10
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
