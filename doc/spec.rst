@@ -429,8 +429,10 @@ on.
 
 The power-ratio script reports the standard-cell power of the three workloads
 from the final netlist and its parasitics. Idle power comes from the ungated
-clock between the pad and the root gates, the forwarded-clock branches and the
-ungated registers, so that part of the tree is kept short. The macros are
+clock between the pad and the root gates, the always-open core branch, the
+forwarded-clock branches and the ungated registers, so that part of the tree
+is kept short, and the SPI register bank sits behind a gate of its own that
+is closed at idle. The macros are
 outside the ratios. From their datasheets' typical power (156.4 and 47.6
 uW/MHz), a vector SRAM that reads in each cycle draws about 13.7 mW at 87.5
 MHz, and a fail log that writes in each cycle about 4.2 mW. These are derived
