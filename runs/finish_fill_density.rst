@@ -76,3 +76,25 @@ outside the cells is about a sixth of the die, so a larger core or more
 filler cells would cut them below their minimum. The density deck took 11
 minutes and the fill tables 8. The full DRC and LVS decks were not run on
 this GDS.
+
+4 Fill on the frozen outline
+============================
+
+The whole sign-off of the 3016 um die (commit ``0e98fc4``) failed the kit's
+global GatPoly density (GFil.g), and found the fill spacing pairs of
+``signoff_first_full.rst`` gone. The densities of that GDS and of the
+next, with a 1.6 um GatPoly bar 1.1 um from each Activ square and rows 1 um
+apart, are given in the following table. They were measured on the whole
+die with a short KLayout script of drawn and fill shapes, merged, which is
+not kept in the project.
+
++------------+-------------+-------------+------------+
+| Layer      | 0e98fc4     | 7d0dac9     | Limits     |
++============+=============+=============+============+
+| Activ      | 35.37 %     | 35.16 %     | 35 to 55 % |
++------------+-------------+-------------+------------+
+| GatPoly    | 14.85 %     | 15.46 %     | 15 % least |
++------------+-------------+-------------+------------+
+
+Activ keeps only 0.16 points above its floor, since the SRAMs' own Activ is
+most of it and the fill area shrank with the core.
