@@ -67,6 +67,22 @@ capacity, and DRC is the router's marker count.
 | ports on TopMetal1        | route | +1.104  | 0      | +0.119 |                | 0    | 0.510     |
 | (signoff_first_full)      |       |         |        |        |                |      |           |
 +---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| 53 % outline, 3016 um die | place | +1.152  | 0      | -0.120 |                |      | 0.483     |
+| (rtl_freeze)              |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| shift repair in one mode, | route | +1.115  | 0      | +0.126 | 5,889 tracks,  | 0    | 0.512     |
+| commit 0e98fc4 (eco\_     |       |         |        |        | 2,965 edges    |      |           |
+| shift_hold, signoff\_     |       |         |        |        |                |      |           |
+| second_full)              |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| register gate, both modes | place | +1.196  | 0      | -0.123 |                |      | 0.484     |
+| in repair, commit 7d0dac9 |       |         |        |        |                |      |           |
+| (rtl_freeze)              |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| signed-off build, commit  | route | +1.077  | 0      | +0.118 | 5,887 tracks,  | 0    | 0.517     |
+| 7d0dac9 (signoff\_        |       |         |        |        | 2,971 edges    |      |           |
+| second_full)              |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
 
 The last run is the one that the Makefile builds. Its placement is drawn in
 ``ixworth_seq_place.png``, its routed die in ``ixworth_seq_final.png`` and
