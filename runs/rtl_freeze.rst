@@ -1,0 +1,69 @@
+.. ===========================================================================
+.. rtl_freeze.rst    RTL freeze and the fixed outline
+.. ===========================================================================
+
+============
+RTL freeze
+============
+
+The RTL, REALIGN_DEPTH and the outline are frozen at commit ``7d0dac9``.
+Any later change to ``rtl/``, to REALIGN_DEPTH or to the outline in
+``flow/settings.tcl`` needs a reason from a report, a review finding or a
+failing test, named in its commit message and in a run record.
+
+1 Frozen design
+===============
+
+The frozen design is described in the following table.
+
++---------------------------------+-------------------------------------------+
+| Item                            | Value                                     |
++=================================+===========================================+
+| RTL                             | ``rtl/*.sv`` of commit ``7d0dac9``        |
++---------------------------------+-------------------------------------------+
+| REALIGN_DEPTH                   | 24 (``realign_depth.rst``)                |
++---------------------------------+-------------------------------------------+
+| die                             | 3016 x 3016 um                            |
++---------------------------------+-------------------------------------------+
+| core                            | 2286.24 x 2286.90 um (4763 sites by 605   |
+|                                 | rows), origin at 364.80, 362.88 um        |
++---------------------------------+-------------------------------------------+
+| pad slots                       | 29 an edge, 81 um pitch                   |
++---------------------------------+-------------------------------------------+
+
+2 Outline
+=========
+
+The outline follows the 53 % start on a square core from the placed cell
+area. The placement of the full RTL on the earlier 2340 um core filled
+50.6 % (flow place stage, ``reports/place_summary.txt`` of the build of
+``ad2a17d``), that is 2.771 mm2 of SRAMs and cells, which at 53 % needs a
+core of 5.228 mm2, a square of 2286 um. With the core ring, the I/O cells
+and the pad row this gives the 3016 um die.
+
+The figures of the placement on the frozen outline are given in the
+following table, from the flow's place stage report
+(``build/ixworth_seq/reports/place_summary.txt``, ``make place`` of commit
+``7d0dac9``).
+
++---------------------------------+-------------+
+| Figure                          | Value       |
++=================================+=============+
+| placed standard cells           | 23,231      |
++---------------------------------+-------------+
+| of them buffers and inverters   | 6,780       |
++---------------------------------+-------------+
+| scan flops                      | 4,861       |
++---------------------------------+-------------+
+| clock gates                     | 471         |
++---------------------------------+-------------+
+| cell area                       | 0.484 mm2   |
++---------------------------------+-------------+
+| macro area                      | 2.285 mm2   |
++---------------------------------+-------------+
+| utilization                     | 53.0 %      |
++---------------------------------+-------------+
+
+The last RTL change before the freeze, the SPI register clock gate
+(``power_register_gate.rst``), came from the power ratio report and added
+one clock gate.
