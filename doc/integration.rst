@@ -89,5 +89,7 @@ tested word at zero.
 7 Status
 ========
 
-The die is not signed off yet. What is closed and what is open, with the
-figures of the last runs, stands in the README and in ``signoff/pending``.
+The die passed the whole sign-off run at commit ``7d0dac9``, with the kit's
+extra DRC rules left out, and its RTL is frozen. The figures of that run,
+what was not run and the known weaknesses stand in the README, and any item
+left open in ``signoff/pending``.

@@ -481,10 +481,11 @@ in the following table.
 
 The kit's pad row stands 140 um inside the die edge (70 um seal-ring offset
 and a 70 um bond pad), and the I/O cells are 180 um deep. With 45 um on each
-side for the core ring and a routing gap, the die is 2.34 + 2 x (0.14 + 0.18 +
-0.045) = 3.07 mm square. Each edge then has 3.07 - 2 x 0.32 = 2.43 mm between
-the 180 um corner cells. This holds 30 slots of 81 um, each an 80 um pad and a
-1 um filler, so that a supply pad has a filler on both sides.
+side for the core ring and a routing gap, the die from this estimate was
+2.34 + 2 x (0.14 + 0.18 + 0.045) = 3.07 mm square. Each edge then had 3.07 -
+2 x 0.32 = 2.43 mm between the 180 um corner cells, which held 30 slots of 81
+um, each an 80 um pad and a 1 um filler, so that a supply pad has a filler on
+both sides.
 
 The outline was fixed at RTL freeze from the placed cell area. The first
 placement of the full RTL filled 50.6% of the 2.34 mm core, that is 2.771
