@@ -67,3 +67,36 @@ following table, from the flow's place stage report
 The last RTL change before the freeze, the SPI register clock gate
 (``power_register_gate.rst``), came from the power ratio report and added
 one clock gate.
+
+3 Scan chains
+=============
+
+The chains of the frozen build, stitched by location after the first
+global placement (``build/ixworth_seq/reports/scan_chains.txt``), are given
+in the following table. Each enters on a borrowed sample pad and leaves
+through a multiplexer in front of a borrowed drive pad under test_mode, and
+``make scan_shift`` shifted a pattern through all eight on the final
+netlist.
+
++-------+--------------+-------------+-------+----------+---------+
+| Chain | Scan in      | Scan out    | Flops | Branches | Lockups |
++=======+==============+=============+=======+==========+=========+
+| 0     | sample_g0[0] | drive_g0[0] | 608   | 5        | 4       |
++-------+--------------+-------------+-------+----------+---------+
+| 1     | sample_g0[1] | drive_g0[1] | 607   | 5        | 4       |
++-------+--------------+-------------+-------+----------+---------+
+| 2     | sample_g1[0] | drive_g1[0] | 608   | 5        | 4       |
++-------+--------------+-------------+-------+----------+---------+
+| 3     | sample_g1[1] | drive_g1[1] | 607   | 5        | 4       |
++-------+--------------+-------------+-------+----------+---------+
+| 4     | sample_g2[0] | drive_g2[0] | 608   | 4        | 3       |
++-------+--------------+-------------+-------+----------+---------+
+| 5     | sample_g2[1] | drive_g2[1] | 608   | 4        | 3       |
++-------+--------------+-------------+-------+----------+---------+
+| 6     | sample_g3[0] | drive_g3[0] | 608   | 7        | 6       |
++-------+--------------+-------------+-------+----------+---------+
+| 7     | sample_g3[1] | drive_g3[1] | 607   | 4        | 3       |
++-------+--------------+-------------+-------+----------+---------+
+
+No branch segment ends on a synchronizer's first stage, which the crossing
+check of the whole sign-off run confirms.
