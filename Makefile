@@ -177,6 +177,9 @@ $(RUNS)/$(TOP)_congestion.png: $(BUILD)/route.odb $(FLOW_DIR)/image_route.tcl
 	  IMAGE_MARKERS=$(BUILD)/reports/route_congestion.rpt IMAGE_PNG=$@ \
 	  $(VIEWER) -gui -no_init -exit $(FLOW_DIR)/image_route.tcl > $(BUILD)/logs/image_congestion.log 2>&1
 
+# Release 1.1, a functional ECO on the routed die of release 1.0
+include eco/eco.mk
+
 # ----------------------------------------------------------------------------
 # Picture and checks
 # ----------------------------------------------------------------------------

@@ -381,10 +381,29 @@ start that arrives during it is pending until it completes (section 4.1).
 4.4 Fail pin
 ------------
 
-``fail`` is high when any group has a nonzero fail count. It is registered on
-``clk`` and falls at the start of the groups concerned, one cycle before
-their first vector. It is an
-asynchronous output.
+``fail`` is high when any group whose bit in ``CONTROL.fail_mask`` is clear
+has a nonzero fail count. It is registered on ``clk`` and falls at the start
+of the groups concerned, one cycle before their first vector. It is an
+asynchronous output. ``STATUS[16]`` reads the same register.
+
+The register takes the fail counts and the mask as they stand in the cycle
+before, so the pin moves one edge after either of them changes. A vector
+whose compare takes a group's fail count from 0 to 1 at edge ``c`` raises
+the pin at edge ``c+1`` when the group's mask bit is clear. A ``CONTROL``
+write that the port executes in the cycle ending at edge ``m`` loads the
+mask at edge ``m`` and moves the pin at edge ``m+1``. With the port idle,
+``m`` is the fourth rising edge of ``clk`` after the rising ``spi_sck`` edge
+of the frame's last bit, counting from the first edge at which the
+request's synchronizer samples it, so the pin moves at the fifth. Where the
+two edges lie too close for the synchronizer, the count starts one edge
+later.
+
+The mask leaves every other function as it is: the masked group's fail
+counters, fail log, ``LOG_COUNT``, vector count and run control go on and
+read through their registers. A group's mask bit set while its count is
+nonzero, with no unmasked group failing, lowers the pin at ``m+1``, and the
+bit cleared raises it at ``m+1``. With every mask bit clear, which is the
+reset value, the pin and ``STATUS[16]`` behave as in release 1.0.
 
 5 Compare
 =========
@@ -580,7 +599,8 @@ listed in the following table.
 | 0x0000 | ID         | RO   | 0x49585351                                      |
 +--------+------------+------+-------------------------------------------------+
 | 0x0001 | CONTROL    | RW   | [0] west FIFO enable, [1] east FIFO enable,     |
-|        |            |      | [7:4] run_mask, [11:8] sync_mask                |
+|        |            |      | [7:4] run_mask, [11:8] sync_mask,               |
+|        |            |      | [15:12] fail_mask (section 4.4), reset 0        |
 +--------+------------+------+-------------------------------------------------+
 | 0x0002 | COMMAND    | WO   | [0] start, [1] halt, [2] bist, [7:4] soft reset |
 |        |            |      | of groups 0 to 3; reads 0                       |
@@ -828,6 +848,16 @@ Meetings of starts, halts and soft resets are listed in the following table.
 | together                 | the same cycle, and their first vectors      |                    |
 |                          | reach their output registers in the same     |                    |
 |                          | cycle.                                       |                    |
++--------------------------+----------------------------------------------+--------------------+
+| CONTROL write            | Both reach the pin's register at the same    | 4.4,               |
+| (fail_mask) in the cycle | edge, so the pin follows the new mask. It    | test=fail_mask     |
+| of a group's first fail  | stays low when the write sets the group's    |                    |
+|                          | bit, and rises at ``m+1`` when the write     |                    |
+|                          | clears it.                                   |                    |
++--------------------------+----------------------------------------------+--------------------+
+| CONTROL write            | The order is free. The start clears the      | 4.4                |
+| (fail_mask) and a start  | group's counts, and the pin takes the counts |                    |
+| of the same group        | and the mask one edge after each changes.    |                    |
 +--------------------------+----------------------------------------------+--------------------+
 
 9.3 Match agreement
