@@ -45,11 +45,13 @@ define sum_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# $(call run_stage,COMMAND,NAME[,FOLDER]) logs under FOLDER, by default the
+# build folder.
 define run_stage
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@mkdir -p $(or $(3),$(BUILD))/logs $(or $(3),$(BUILD))/reports
 	@start=$$SECONDS; \
-	$(1) > $(BUILD)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }; \
-	echo "$(2): $$((SECONDS - start)) s" | tee -a $(BUILD)/logs/runtime.txt
+	$(1) > $(or $(3),$(BUILD))/logs/$(2).log 2>&1 || { tail -30 $(or $(3),$(BUILD))/logs/$(2).log; exit 1; }; \
+	echo "$(2): $$((SECONDS - start)) s" | tee -a $(or $(3),$(BUILD))/logs/runtime.txt
 endef
 
 FORCE:
