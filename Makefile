@@ -20,7 +20,20 @@ SDC_ALL     := $(sort $(wildcard $(dir $(SDC_FUNC))*.sdc))
 FLOW_DIR    ?= flow
 RUNS        := runs
 
-# Project checks whose rules name the build folder
+# The project checks read the build that they check through these, so that
+# they run on the 1.0 die and on the ECO die alike. CHECK_OUT holds their
+# results.
+CHECK_BUILD ?= $(BUILD)
+CHECK_OUT   ?= build
+CHECK_LAYOUT = $(CHECK_BUILD)/final.odb
+CHECK_DEF    = $(CHECK_BUILD)/final.def
+CHECK_SPEF   = $(CHECK_BUILD)/final.spef
+CHECK_GDS    = $(CHECK_BUILD)/final.gds
+CHECK_CHAINS = $(CHECK_BUILD)/reports/scan_chains.txt
+CHECK_RTL   ?= $(RTL_FILES)
+CHECK_CONFIG ?= signoff/$(TOP).toml
+
+# Project checks whose rules are kept with their scripts
 include scripts/scan_shift/scan_shift.mk
 include scripts/power_ratio/power_ratio.mk
 include scripts/power_report/power_report.mk
@@ -235,7 +248,7 @@ route_overflow_bad: $(BUILD)/cts.odb
 # Reset check
 # ----------------------------------------------------------------------------
 
-CHECKS          := build/checks
+CHECKS          := $(CHECK_OUT)/checks
 RESET_BENCH     := scripts/reset_check/reset_tb.sv
 RESET_MODELS    := scripts/reset_check/kit_models.f
 RESET_NETLIST   ?= $(BUILD)/synth.v
@@ -249,7 +262,7 @@ reset_check: reset_check_rtl reset_check_netlist
 
 reset_check_rtl:
 	@mkdir -p $(CHECKS)
-	$(call sim_bench,reset_tb,$(RESET_MODELS),$(RTL_FILES) $(RESET_BENCH),$(RESET_SEED)) \
+	$(call sim_bench,reset_tb,$(RESET_MODELS),$(CHECK_RTL) $(RESET_BENCH),$(RESET_SEED)) \
 	  2>&1 | tee $(CHECKS)/reset_rtl.log
 	@grep -q "^RESET CHECK PASS" $(CHECKS)/reset_rtl.log
 
@@ -376,15 +389,15 @@ gating_share_bad:
 # Clock tree check
 # ----------------------------------------------------------------------------
 
-CLOCK_DIR       ?= build/clocks
+CLOCK_DIR       ?= $(CHECK_OUT)/clocks
 
 .PHONY: clock_tree clock_tree_bad
 
 # Insertion from the clk pad and skew over every register and SRAM clock
 # pin, at the slow corner with the extracted parasitics.
-clock_tree: $(BUILD)/final.odb
+clock_tree: $(CHECK_LAYOUT)
 	@mkdir -p $(CLOCK_DIR)
-	DESIGN_IN=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef STAGE_DIR=$(BUILD) \
+	DESIGN_IN=$(CHECK_LAYOUT) CLOCK_SPEF=$(CHECK_SPEF) STAGE_DIR=$(CHECK_BUILD) \
 	  $(PNR) scripts/clock_tree.tcl | tee $(CLOCK_DIR)/clock_tree.txt
 
 # One SRAM clock pin sent on a detour must fail both limits.
@@ -401,15 +414,15 @@ clock_tree_bad: $(BUILD)/cts.odb
 # ----------------------------------------------------------------------------
 
 SDC_CAPTURE     ?= constraints/capture.sdc
-CAPTURE_DIR     ?= build/capture
+CAPTURE_DIR     ?= $(CHECK_OUT)/capture
 
 .PHONY: capture_timing capture_timing_bad
 
 # The scan capture cycle at the core period on the final layout with its
 # extraction: setup at the slow corner, hold at the slow and fast ones.
-capture_timing: $(BUILD)/final.odb
+capture_timing: $(CHECK_LAYOUT)
 	@mkdir -p $(CAPTURE_DIR)
-	ROUTER="$(PNR)" DESIGN_IN=$(BUILD)/final.odb CAPTURE_SPEF=$(BUILD)/final.spef \
+	ROUTER="$(PNR)" DESIGN_IN=$(CHECK_LAYOUT) CAPTURE_SPEF=$(CHECK_SPEF) \
 	  CAPTURE_SDC=$(SDC_CAPTURE) tclsh scripts/capture_timing/capture_timing.tcl $(CAPTURE_DIR) \
 	  | tee $(CAPTURE_DIR)/capture_timing.txt
 
@@ -451,9 +464,9 @@ signoff_early: $(BUILD)/global.odb
 # Timing reports
 # ----------------------------------------------------------------------------
 
-TIMING_DIR      ?= build/timing_reports
-TIMING_LAYOUT   ?= $(BUILD)/final.odb
-TIMING_SPEF     ?= $(BUILD)/final.spef
+TIMING_DIR      ?= $(CHECK_OUT)/timing_reports
+TIMING_LAYOUT   ?= $(CHECK_LAYOUT)
+TIMING_SPEF     ?= $(CHECK_SPEF)
 TIMING_SDCS     ?= $(SDC_FUNC) $(filter-out $(SDC_FUNC) %/common.sdc,$(SDC_ALL))
 TIMING_MODES     = $(foreach sdc,$(TIMING_SDCS),$(basename $(notdir $(sdc))))
 TIMING_CORNERS  ?= slow typ fast
@@ -530,8 +543,8 @@ drc_extra: $(BUILD)/final.gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR       ?= $(BUILD)/views
-VIEWS_WORK      ?= $(BUILD)/views_work
+VIEWS_DIR       ?= $(CHECK_BUILD)/views
+VIEWS_WORK      ?= $(CHECK_BUILD)/views_work
 VIEW_CORNERS    := slow typ fast
 VIEW_MODES      := $(filter-out common,$(basename $(notdir $(SDC_ALL))))
 
@@ -540,20 +553,20 @@ VIEW_MODES      := $(filter-out common,$(basename $(notdir $(SDC_ALL))))
 # The abstract in one session and each corner's timing model in a session
 # of its own. The parasitics leave out the nets outside the pads, as the
 # timing reports do.
-views: $(BUILD)/final.odb $(BUILD)/final.gds $(FLOW_DIR)/views.tcl $(PORT_NETS)
+views: $(CHECK_LAYOUT) $(CHECK_GDS) $(FLOW_DIR)/views.tcl $(PORT_NETS)
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
-	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) $(BUILD)/logs
-	tclsh $(PORT_NETS) $(BUILD)/final.spef $(VIEWS_DIR)/$(TOP).spef
-	DESIGN_IN=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) $(PNR) $(FLOW_DIR)/views.tcl \
-	  > $(BUILD)/logs/views.log 2>&1
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) $(CHECK_BUILD)/logs
+	tclsh $(PORT_NETS) $(CHECK_SPEF) $(VIEWS_DIR)/$(TOP).spef
+	DESIGN_IN=$(CHECK_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) $(PNR) $(FLOW_DIR)/views.tcl \
+	  > $(CHECK_BUILD)/logs/views.log 2>&1
 	for corner in $(VIEW_CORNERS); do \
-	  DESIGN_IN=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	  DESIGN_IN=$(CHECK_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
 	    VIEW_CORNER=$$corner SDC_FILE=$(SDC_FUNC) SPEF_FILE=$(VIEWS_DIR)/$(TOP).spef \
-	    $(PNR) $(FLOW_DIR)/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	    $(PNR) $(FLOW_DIR)/views.tcl > $(CHECK_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
-	DESIGN_IN=$(BUILD)/final.odb SDC_FILES= NETLIST_OUT=$(VIEWS_DIR)/$(TOP).v \
-	  $(PNR) $(FLOW_DIR)/write_netlist.tcl > $(BUILD)/logs/views_netlist.log 2>&1
-	cp $(BUILD)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	DESIGN_IN=$(CHECK_LAYOUT) SDC_FILES= NETLIST_OUT=$(VIEWS_DIR)/$(TOP).v \
+	  $(PNR) $(FLOW_DIR)/write_netlist.tcl > $(CHECK_BUILD)/logs/views_netlist.log 2>&1
+	cp $(CHECK_GDS) $(VIEWS_DIR)/$(TOP).gds
 	cp $(SDC_ALL) $(VIEWS_DIR)/
 	$(MAKE) --no-print-directory views_check
 
@@ -561,7 +574,7 @@ views: $(BUILD)/final.odb $(BUILD)/final.gds $(FLOW_DIR)/views.tcl $(PORT_NETS)
 views_check:
 	@mkdir -p $(VIEWS_WORK)
 	tclsh scripts/check_views.tcl -dir $(VIEWS_DIR) -top $(TOP) -corners "$(VIEW_CORNERS)" \
-	  -modes "$(VIEW_MODES)" -def $(BUILD)/final.def | tee $(VIEWS_WORK)/views.txt
+	  -modes "$(VIEW_MODES)" -def $(CHECK_DEF) | tee $(VIEWS_WORK)/views.txt
 
 # A copy of the views with an empty abstract and no fast timing model must
 # fail the check.
@@ -617,22 +630,54 @@ equiv_mutants_bad:
 	status=0; $(GATE_PROOF) $(EQUIV_MUTANT) $(EQUIV_MUTANT_DIR)/group_enable_bad gate_enable_harness \
 	  tests/cases/group_enable_reset_open.patch $(GATE_HARNESS) || status=$$?; test $$status -eq 1
 
-# The whole sign-off of the die from a clean checkout, then the project's
-# own checks of what the command does not measure, the timing and power
-# reports and the hand-off views. Every part runs, and any failure fails
-# the target at the end. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv; a release run (signoff run ... --release) compares its
-# figures with that record, so it runs on its own once the record is in.
-SIGNOFF_FLAGS   ?=
+# The project's own checks of what the sign-off command does not measure,
+# the timing and power reports and the hand-off views, on the build that
+# CHECK_BUILD names, then the gating share and the probe run on the final
+# netlist that the scan check writes. Every part runs, and any failure
+# fails at the end.
 PROJECT_CHECKS  := clock_tree capture_timing scan_shift power_ratio power_reports reset_check \
                    timing_reports views
 
-signoff: finish
+define project_checks
+	$(MAKE) -k --no-print-directory $(PROJECT_CHECKS) $(1) || status=1; \
+	$(MAKE) --no-print-directory gating_share $(1) GATING_NETLIST=$(2) || status=1; \
+	$(MAKE) --no-print-directory bench_probes_netlist $(1) PROBE_NETLIST=$(2) || status=1
+endef
+
+# The whole sign-off from a clean checkout: the 1.0 die, the ECO of release
+# 1.1 on it, the ECO configuration's sign-off, and the project checks on
+# the ECO die. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv; a release run (signoff run ... --release) compares its
+# figures with that record, so it runs on its own once the record is in.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_ECO     := signoff/$(TOP)_eco.toml
+ECO_CHECK_OUT   := build/eco
+ECO_CHECK_VARS  := CHECK_BUILD=$(BUILD_ECO) CHECK_OUT=$(ECO_CHECK_OUT) CHECK_RTL='$$(ECO_RTL_FILES)' \
+                   CHECK_CONFIG=$(SIGNOFF_ECO) RESET_NETLIST=$(ECO_CHECK_OUT)/scan/netlist.v
+
+.PHONY: eco_checks checks_1_0 signoff_1_0
+
+eco_checks: eco
+	status=0; \
+	$(call project_checks,$(ECO_CHECK_VARS),$(ECO_CHECK_OUT)/scan/netlist.v); \
+	exit $$status
+
+signoff: eco
+	status=0; \
+	signoff run $(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco || status=1; \
+	$(MAKE) --no-print-directory eco_checks || status=1; \
+	exit $$status
+
+# The same for release 1.0 alone, on its own configuration.
+checks_1_0: finish
+	status=0; \
+	$(call project_checks,,$(SCAN_DIR)/netlist.v); \
+	exit $$status
+
+signoff_1_0: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) -k --no-print-directory $(PROJECT_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory gating_share GATING_NETLIST=$(SCAN_DIR)/netlist.v || status=1; \
-	$(MAKE) --no-print-directory bench_probes_netlist PROBE_NETLIST=$(SCAN_DIR)/netlist.v || status=1; \
+	$(MAKE) --no-print-directory checks_1_0 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

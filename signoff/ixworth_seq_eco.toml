@@ -23,13 +23,15 @@ gds   = "$stage/final.gds"
 
 # The ECO starts from the routed 1.0 die that make rebuilt, whose DEF make
 # has matched with the release's sum. No 1.0 cell may move or go, the pins,
-# their order, the outline and the clock tree stay. The new flops of
-# CONTROL.fail_mask join the clock tree as new sinks.
+# their order, the outline and the clock tree stay. The check counts every
+# new flop as a sink of the tree: the four fail_mask flops, which hang on
+# leaves of the CONTROL register's clock gates, and the spare flops, whose
+# clock pins are tied low.
 [frozen]
 start  = "build/ixworth_seq/final.def"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_core.u_spi.u_regs.fail_mask*"]
-reason = "the four CONTROL.fail_mask flops are new sinks on a leaf of the CONTROL register's clock gate"
+except = ["u_core.u_spi.u_regs.fail_mask*", "spare_*_flop_*"]
+reason = "the four CONTROL.fail_mask flops are new sinks on leaves of the CONTROL register's clock gates, and the spare flops are new flops with their clock pins tied low"
 
 # ----------------------------------------------------------------------------
 # Views

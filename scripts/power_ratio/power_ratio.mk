@@ -5,9 +5,9 @@
 # Included by the Makefile after tools/tools.mk, which names the router and
 # the simulator's build command.
 
-POWER_DIR       ?= build/power
-POWER_DESIGN    ?= $(BUILD)/final.odb
-POWER_SPEF      ?= $(BUILD)/final.spef
+POWER_DIR       ?= $(CHECK_OUT)/power
+POWER_DESIGN    ?= $(CHECK_LAYOUT)
+POWER_SPEF      ?= $(CHECK_SPEF)
 POWER_WORKLOADS ?= scripts/power_ratio/workloads.txt
 POWER_BAD_LIST  := tests/cases/power_idle_activity_from_full.txt
 

@@ -6,7 +6,7 @@
 # and traces the reports share.
 
 POWER_REPORT_DIR       ?= $(POWER_DIR)/reports
-POWER_REPORT_CONFIG    ?= signoff/$(TOP).toml
+POWER_REPORT_CONFIG    ?= $(CHECK_CONFIG)
 POWER_REPORT_WORKLOADS ?= scripts/power_report/workloads.txt
 POWER_REPORT_BAD_LIST  := tests/cases/power_reports_parked_groups.txt
 POWER_BUILD_JOBS       ?= 4

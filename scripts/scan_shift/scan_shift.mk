@@ -4,10 +4,10 @@
 #
 # Included by the Makefile after tools/tools.mk, which names the router.
 
-SCAN_DIR       ?= build/scan
-SCAN_DESIGN    ?= $(BUILD)/final.odb
-SCAN_REPORT    ?= $(BUILD)/reports/scan_chains.txt
-SCAN_LIST      ?= $(BUILD)/scan_chains.tcl
+SCAN_DIR       ?= $(CHECK_OUT)/scan
+SCAN_DESIGN    ?= $(CHECK_LAYOUT)
+SCAN_REPORT    ?= $(CHECK_CHAINS)
+SCAN_LIST      ?= $(CHECK_BUILD)/scan_chains.tcl
 SCAN_BAD_DIR   := $(SCAN_DIR)/bad
 
 .PHONY: scan_shift scan_shift_bad
@@ -16,7 +16,7 @@ SCAN_BAD_DIR   := $(SCAN_DIR)/bad
 # Shift through every chain
 # ----------------------------------------------------------------------------
 
-scan_shift:
+scan_shift: $(SCAN_DESIGN)
 	@mkdir -p $(SCAN_DIR)
 	DESIGN_IN=$(SCAN_DESIGN) NETLIST_OUT=$(SCAN_DIR)/netlist.v \
 	  SDC_FILES= $(PNR) $(FLOW_DIR)/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1
