@@ -302,7 +302,7 @@ foreach group {0 1 2 3} {
     error "edit: [$fail_or getName] does not take the flag of group $group"
   }
   set gate [new_cell eco_fail_unmasked_$group sg13g2_nor2b_1]
-  set net  [new_net eco_fail_unmasked_$group]
+  set net  [new_net eco_fail_unmasked_${group}_out]
   attach $gate A   $mask_net($group)
   attach $gate B_N $flag
   attach $gate Y   $net
@@ -327,7 +327,7 @@ proc and_tree {prefix nets} {
         continue
       }
       set gate [new_cell ${prefix}_and_${level}_$i sg13g2_and[llength $group]_1]
-      set net  [new_net ${prefix}_and_${level}_$i]
+      set net  [new_net ${prefix}_and_${level}_${i}_out]
       foreach pin {A B C D} input $group {
         if {$input ne ""} {
           attach $gate $pin $input
@@ -369,7 +369,7 @@ set terms $ones
 for {set i 0} {$i < [llength $zeros]} {incr i 4} {
   set group [lrange $zeros $i [expr {$i + 3}]]
   set gate  [new_cell eco_control_read_zero_$i sg13g2_nor[llength $group]_1]
-  set net   [new_net eco_control_read_zero_$i]
+  set net   [new_net eco_control_read_zero_${i}_out]
   foreach pin {A B C D} input $group {
     if {$input ne ""} {
       attach $gate $pin $input
@@ -385,7 +385,7 @@ foreach group {0 1 2 3} {
   set flop [register "u_core.u_spi.u_regs.read_data\[$bit\]"]
   set data [[$flop findITerm D] getNet]
   set gate [new_cell eco_read_mask_$bit sg13g2_a21o_1]
-  set net  [new_net eco_read_mask_$bit]
+  set net  [new_net eco_read_mask_${bit}_out]
   attach $gate A1 $control_read
   attach $gate A2 $mask_net($group)
   attach $gate B1 $data
@@ -597,7 +597,7 @@ foreach tile [lsort [dict keys $tile_count]] {
     }
     for {set i 0} {$i < [llength $inputs]} {incr i $spare_tie_fanout} {
       set tie [new_cell ${prefix}_tie_$i $spare_tie_master]
-      set net [new_net ${prefix}_tie_$i]
+      set net [new_net ${prefix}_low_$i]
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
       attach $tie L_LO $net
