@@ -12,7 +12,7 @@ ECO_SRC         := $(BUILD_ECO)/src
 ECO_PATCHES     := $(wildcard $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch)
 ECO_RTL_FILES    = $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/$(RTL_DIR)/%,$(RTL_FILES))
 
-.PHONY: eco_src eco_synth eco_edit eco_route eco_finish eco_gds eco
+.PHONY: eco_src eco_synth eco_edit eco_route eco_finish eco_gds eco eco_image
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -126,4 +126,17 @@ eco_edit: $(BUILD_ECO)/edit.odb
 eco_route: $(BUILD_ECO)/route.odb
 eco_finish: $(BUILD_ECO)/final.odb
 eco_gds: $(BUILD_ECO)/final.gds
-eco: eco_gds
+eco: eco_gds $(RUNS)/$(TOP)_eco.png
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The patch is drawn as one box and each spare cluster as a cross; the
+# markers are drawn only with the viewer's window, which runs off screen.
+$(RUNS)/$(TOP)_eco.png: $(BUILD_ECO)/final.odb $(ECO_DIR)/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_ECO)/final.def IMAGE_PATCH=$(BUILD_ECO)/patch_cells.txt \
+	  IMAGE_MARKERS=$(BUILD_ECO)/reports/eco_markers.rpt IMAGE_PNG=$@ \
+	  $(VIEWER) -gui -no_init -exit $(ECO_DIR)/image.tcl > $(BUILD_ECO)/logs/image_eco.log 2>&1
+
+eco_image: $(RUNS)/$(TOP)_eco.png
