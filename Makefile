@@ -448,13 +448,17 @@ capture_timing_bad: $(BUILD)/final.odb
 SIGNOFF_CONFIG  := signoff/$(TOP).toml
 SIGNOFF_OUT     := build/signoff
 
-.PHONY: signoff_function signoff_early signoff test
+.PHONY: signoff_function signoff_function_eco signoff_early signoff test
 
 # Function checks on the RTL and bench.
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff_function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+# The same on the patched RTL and bench of release 1.1.
+signoff_function_eco: eco_src
+	signoff run $(SIGNOFF_ECO) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_eco
 
 # Constraints and taps on the globally placed die, in every mode and corner.
 signoff_early: $(BUILD)/global.odb
@@ -684,8 +688,8 @@ signoff_1_0: finish
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-TEST_TARGETS    ?= signoff_function ci equiv equiv_mutants signoff_early gating_share reset_check \
-                   bench_probes
+TEST_TARGETS    ?= signoff_function signoff_function_eco ci equiv equiv_mutants signoff_early gating_share \
+                   reset_check bench_probes
 
 test:
 	@pass=0; fail=0; failed=""; \

@@ -369,3 +369,52 @@ reports, the views, the gating share (92.4 %) and the BIST run with a stuck
 SRAM bit on the final netlist. The RTL is unchanged since its freeze at
 commit ``7d0dac9``. What was not run and the known weaknesses stand in the
 README, and ``signoff/pending`` lists no open item.
+
+11 Spare cells
+==============
+
+Release 1.1 adds spare cells over the logic area, so that a later change
+can be made in the metal and via layers alone. The core is cut into 8 by 8
+tiles of 285.8 um. Each tile with at least 60 logic cells holds one cluster
+or more, by its share of the logic, placed at the mean place of the tile's
+logic, which gives 36 clusters. Each cluster holds the cells listed in the
+following table.
+
++-----------------+------------------+-------------+-------+
+| Kind            | Cell             | In cluster  | Count |
++=================+==================+=============+=======+
+| NAND2           | sg13g2_nand2_1   | 2           | 72    |
++-----------------+------------------+-------------+-------+
+| NOR2            | sg13g2_nor2_1    | 2           | 72    |
++-----------------+------------------+-------------+-------+
+| inverter        | sg13g2_inv_1     | 1           | 36    |
++-----------------+------------------+-------------+-------+
+| multiplexer     | sg13g2_mux2_1    | 1           | 36    |
++-----------------+------------------+-------------+-------+
+| buffer          | sg13g2_buf_1     | 1           | 36    |
++-----------------+------------------+-------------+-------+
+| scan flop       | sg13g2_sdfrbpq_1 | 1           | 36    |
++-----------------+------------------+-------------+-------+
+| all spares      |                  | 8           | 288   |
++-----------------+------------------+-------------+-------+
+
+The 288 spares are 1.1 % of the 25,770 cells of release 1.0. Every input
+of a spare, the flop's CLK, D, SCD, SCE and RESET_B included, is tied low by
+a sg13g2_tielo cell of its own cluster, with at most 6 inputs on each of the
+108 tie cells, and every output is open. The spare flops therefore stay in
+reset, take no clock and are in no scan chain. The spares and their tie
+cells are marked dont_touch in the database, so that repair leaves them as
+they are. A spare is named ``spare_C_R_K_KIND_N`` after its tile column
+``C``, tile row ``R`` and cluster ``K``; its tie cells are
+``spare_C_R_K_tie_N`` and their nets ``spare_C_R_K_low_N``.
+``runs/ixworth_seq_eco.png`` marks each cluster at its flop.
+
+A metal-only change takes the cluster nearest to the logic that it
+changes. It cuts each used input from its tie net at the input pin's via,
+routes the inputs and the output to the nets of the change, and leaves the
+cell and its base layers where they are. A spare flop also needs its CLK on
+a leaf net of its clock (behind the clock gate of the register that it
+joins), RESET_B on a reset net of that domain, SCE on the scan enable, and
+SCD and Q linked into a chain next to a flop of the same clock root, or it
+stays out of the scan test and is listed so. Such a change is checked as a
+frozen layout with its base layers kept.
