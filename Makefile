@@ -689,7 +689,7 @@ signoff_1_0: finish
 # ----------------------------------------------------------------------------
 
 TEST_TARGETS    ?= signoff_function signoff_function_eco ci equiv equiv_mutants signoff_early gating_share \
-                   reset_check bench_probes
+                   reset_check bench_probes eco_bench eco_bench_bad
 
 test:
 	@pass=0; fail=0; failed=""; \

@@ -387,16 +387,20 @@ of the groups concerned, one cycle before their first vector. It is an
 asynchronous output. ``STATUS[16]`` reads the same register.
 
 The register takes the fail counts and the mask as they stand in the cycle
-before, so the pin moves one edge after either of them changes. A vector
-whose compare takes a group's fail count from 0 to 1 at edge ``c`` raises
-the pin at edge ``c+1`` when the group's mask bit is clear. A ``CONTROL``
-write that the port executes in the cycle ending at edge ``m`` loads the
-mask at edge ``m`` and moves the pin at edge ``m+1``. With the port idle,
-``m`` is the fourth rising edge of ``clk`` after the rising ``spi_sck`` edge
-of the frame's last bit, counting from the first edge at which the
-request's synchronizer samples it, so the pin moves at the fifth. Where the
-two edges lie too close for the synchronizer, the count starts one edge
-later.
+before, so the pin moves one edge after either of them changes. A failing
+vector that is in the output register from edge ``d`` is counted at edge
+``c = d + TAP + 2``, one edge after its levels reach the sample register
+(section 5.3). When it takes the group's fail count from 0 to 1, the pin
+rises at edge ``c+1`` if the group's mask bit is clear. A ``CONTROL`` write
+that the port executes in the cycle ending at edge ``m`` loads the mask at
+edge ``m`` and moves the pin at edge ``m+1``.
+
+With the port idle, the port executes a request in the third cycle after
+the first rising edge of ``clk`` that follows the rising ``spi_sck`` edge at
+which the request is sent: bit 103 for a write, bit 23 for a read (section
+9.4). Counting that first edge as the first, ``m`` is the fourth edge and
+the pin moves at the fifth. Where the two edges lie too close for the
+request's synchronizer, every count starts one edge later.
 
 The mask leaves every other function as it is: the masked group's fail
 counters, fail log, ``LOG_COUNT``, vector count and run control go on and

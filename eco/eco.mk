@@ -19,7 +19,8 @@ ECO_RTL_FILES    = $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/$(RTL_DIR)/%,$(RTL_FILES))
 # ----------------------------------------------------------------------------
 
 # The frozen RTL, model and bench are copied into the build folder and
-# patched there. design.json is rewritten to name the copies.
+# patched there. design.json is rewritten to name the copies and to add the
+# bench run of the fail mask.
 ECO_SRC_INPUTS  := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.f) design.json $(ECO_PATCHES) \
                    $(ECO_DIR)/eco.mk
 
@@ -31,9 +32,13 @@ $(ECO_SRC)/design.json: $(BUILD_ECO)/src.sum
 	mkdir -p $(ECO_SRC)
 	cp -r $(RTL_DIR) model tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
-	sed -E 's#"((rtl|model|tb)/[^"]*)"#"$(ECO_SRC)/\1"#' design.json > $@
+	sed -E -e 's#"((rtl|model|tb)/[^"]*)"#"$(ECO_SRC)/\1"#' \
+	  -e 's#^( *)"\+test=test_mode"$$#\1"+test=test_mode",\n\1"+test=fail_mask"#' design.json > $@
+	grep -q '"+test=fail_mask"' $@
 
 eco_src: $(ECO_SRC)/design.json
+
+include $(ECO_DIR)/bench.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
