@@ -389,8 +389,8 @@ asynchronous output. ``STATUS[16]`` reads the same register.
 The register takes the fail counts and the mask as they stand in the cycle
 before, so the pin moves one edge after either of them changes. A failing
 vector that is in the output register from edge ``d`` is counted at edge
-``c = d + TAP + 2``, one edge after its levels reach the sample register
-(section 5.3). When it takes the group's fail count from 0 to 1, the pin
+``c = d + TAP + 2``, two edges after its levels reach the sample register
+(section 5.3), one after its compare result is registered. When it takes the group's fail count from 0 to 1, the pin
 rises at edge ``c+1`` if the group's mask bit is clear. A ``CONTROL`` write
 that the port executes in the cycle ending at edge ``m`` loads the mask at
 edge ``m`` and moves the pin at edge ``m+1``.
@@ -858,6 +858,13 @@ Meetings of starts, halts and soft resets are listed in the following table.
 | of a group's first fail  | stays low when the write sets the group's    |                    |
 |                          | bit, and rises at ``m+1`` when the write     |                    |
 |                          | clears it.                                   |                    |
++--------------------------+----------------------------------------------+--------------------+
+| CONTROL write that sets  | The pin rises at ``c+1`` and falls at        | 4.4,               |
+| a group's bit one or two | ``m+1``, a pulse of one or two cycles. The   | test=fail_mask     |
+| cycles after its first   | card sets the mask before the run when it    |                    |
+| fail (``m = c+1`` or     | must not see the group's fails.              |                    |
+| ``c+2``), no other group |                                              |                    |
+| failing                  |                                              |                    |
 +--------------------------+----------------------------------------------+--------------------+
 | CONTROL write            | The order is free. The start clears the      | 4.4                |
 | (fail_mask) and a start  | group's counts, and the pin takes the counts |                    |

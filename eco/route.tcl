@@ -28,8 +28,11 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
+# Each cell's own mark is kept, so that the 1.0 marks (the forwarded clock
+# chains) and the spares' stand again after repair.
 set held 0
 foreach inst [$block getInsts] {
+  set marked($inst) [$inst isDoNotTouch]
   if {![info exists patch([$inst getName])] && ![[$inst getMaster] isFiller]} {
     $inst setDoNotTouch 1
     incr held
@@ -138,12 +141,14 @@ flow_repair_extracted $eco_repair_rounds $hold_margin $limit_margin \
   $platform/rcx_patterns.rules $route_time_limit
 release_held
 
-# Only the spares stay marked for later changes.
+# Cells and nets take their own marks again; repair's buffers have none.
 foreach name [array names original] {
   [$block findNet $name] setDoNotTouch 0
 }
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} {
+  if {[info exists marked($inst)]} {
+    $inst setDoNotTouch $marked($inst)
+  } else {
     $inst setDoNotTouch 0
   }
 }

@@ -103,8 +103,8 @@ diff -ru a/tb/ixworth_tb.sv b/tb/ixworth_tb.sv
 +    end
 +
 +    // The model counts a compare at the sample register's edge d + TAP,
-+    // and the design's fail counters take it COUNT_EDGES edges later, an
-+    // edge that the interface leaves open. test=fail_mask places FAIL_01
++    // and the design's fail counters take it COUNT_EDGES edges later, at
++    // d + TAP + 2 as the interface states. test=fail_mask places FAIL_01
 +    // reads around it. A start clears its groups' counts before their
 +    // first vector.
 +    for (int g = 0; g < GROUPS; g++) begin
