@@ -203,3 +203,91 @@ The SPI port is no longer held in the north gap by a floorplan region
 (route_north_gap.rst), because its wires overfilled the mouth of the gap at
 global route. That is a placement change found in a routing run, and no
 finding above concerns the north gap.
+
+3 Release 1.1
+=============
+
+The plan of release 1.1, a per-group fail mask made as a functional ECO on
+the routed 1.0 die with spare cells for later metal-only changes, was
+checked against the requirements, the 1.0 files and the sign-off command's
+notes on frozen layouts and ECOs before the ECO was written. Findings E1 to
+E5 come from that check. Once the ECO was built, its change was worked
+through against the interface specification and the 1.0 layout: the fail
+pin's path and timing, resets, a mask write meeting a change of fail count,
+scan and gating of the new flops, and the spares' clock and inputs with
+their effect on the constraint, scan, gating share, density and repair
+checks. Findings V1 to V5 come from that reading, on the ECO die of commit
+``17c251b``. The following table gives each with its failing case,
+severity, fix and cover, in the terms of section 1.
+
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by                 |
++======+====================================+==========+====================================+============================+
+| E1   | A frozen start that names the      | high     | The start is the rebuilt 1.0       | sign-off frozen on the ECO |
+|      | rebuilt final.odb cannot be read   |          | layout as the command reads it,    | die                        |
+|      | by the sign-off command, which     |          | ``build/ixworth_seq/final.def``.   |                            |
+|      | opens an .odb with a router that   |          |                                    |                            |
+|      | cannot read this flow's database.  |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| E2   | Except entries for replaced fill   | medium   | The except list names only what    | sign-off frozen            |
+|      | cells match no change, since fill  |          | the check reports as changed and   |                            |
+|      | has no signal pins and added cells |          | the change intends, under one      |                            |
+|      | are not compared, and an entry     |          | reason.                            |                            |
+|      | that matches nothing fails.        |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| E3   | The patch removes the 1.0 OR of    | high     | The 1.0 OR stays and each input is | sign-off frozen            |
+|      | the fail pin, or repair upsizes a  |          | taken through a new gate; repair   | (cells_removed 0,          |
+|      | 1.0 driver of the new load, and    |          | may only add buffers, on the ECO's | cells_resized 0,           |
+|      | placement reports a 1.0 cell       |          | own nets.                          | cells_moved 0)             |
+|      | removed or moved.                  |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| E4   | The project checks read the 1.0    | high     | The ECO builds in                  | make eco_checks            |
+|      | final.odb and final.spef behind    |          | ``build/ixworth_seq_eco`` with     |                            |
+|      | the 1.0 stage rules, the scan      |          | stages of its own names and its    |                            |
+|      | check takes the 1.0 chain lengths, |          | own chain report, and every check  |                            |
+|      | and the 1.0 flow already has a     |          | takes the build that it checks     |                            |
+|      | stage called eco.                  |          | through ``CHECK_BUILD``.           |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| E5   | A changed tool rebuilds a          | medium   | make compares the rebuilt          | make eco_start in          |
+|      | different 1.0 die, and the frozen  |          | final.def with the release's       | make signoff               |
+|      | check compares the ECO with the    |          | sha256 in ``eco/settings.tcl`` and |                            |
+|      | wrong start.                       |          | stops before the ECO when they     |                            |
+|      |                                    |          | differ.                            |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| V1   | The route stage cleared the        | medium   | The stage keeps each cell's own    | a query of the ECO's       |
+|      | dont_touch mark of every cell but  |          | mark and sets it again after       | final.odb: the 16 cells    |
+|      | the spares after repair, which     |          | repair. The final DEF is           | and the 396 spare and tie  |
+|      | left the 16 forwarded-clock chain  |          | unchanged.                         | cells are marked           |
+|      | and delay cells of 1.0 free for a  |          |                                    |                            |
+|      | later repair to resize.            |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| V2   | The project's constraint check     | low      | None. That script judges the       | sign-off constrained on    |
+|      | (check_constraints.tcl) reports    |          | globally placed 1.0 die in CI, and | the ECO die                |
+|      | the 36 spare flops' tied clock     |          | the sign-off command's constrained |                            |
+|      | pins as untimed on the ECO die.    |          | check passes on the ECO die.       |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| V3   | The gating share counts the 36     | low      | Stated with the figure: 91.7 % of  | make gating_share          |
+|      | spare flops, whose clocks are      |          | 4,901 flops, 92.4 % of the 4,865   |                            |
+|      | tied, as ungated, which takes 0.7  |          | that switch.                       |                            |
+|      | of the 2.4 points of margin.       |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| V4   | The interface placed a fail's      | low      | Section 4.4 counts it two edges    | test=fail_mask (FAIL_01    |
+|      | count one edge after its levels    |          | after, one after the compare       | reads around the edge)     |
+|      | reach the sample register, where   |          | result is registered.              |                            |
+|      | the RTL counts it two edges after. |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| V5   | A mask set one or two cycles after | low      | Section 9.2 lists the pulse, and   | test=fail_mask             |
+|      | a group's first fail leaves a      |          | the card sets a group's mask       |                            |
+|      | pulse of that length on the pin,   |          | before the run when it must not    |                            |
+|      | which a card that samples the      |          | see that group's fails.            |                            |
+|      | level may miss.                    |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+
+No fault was found in the fail pin's timing (every mode at the slow,
+typical and fast corners on the ECO's extraction, worst setup through the
+new gates +8.695 ns and hold into the fail flop +0.328 ns), in the stated
+cycle of a mask write (traced through the request synchronizer, the port's
+states, the mask register and the fail register), in the mask's reset and
+its recovery and removal, in the scan links of the new flops (no lockup
+needed, hold +0.192 ns or more at the fast corner) or in the spares' ties
+(6 inputs a tie cell against the fanout limit of 8).
