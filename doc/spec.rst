@@ -897,3 +897,71 @@ changes the RTL, a unit's interface or the pipeline.
 
 These changes are in the release build of commit ad214b6, whose figures
 section 1.2 lists.
+
+12 Release 1.1
+==============
+
+Release 1.1 adds one late change to the specification, made as a
+functional ECO on the routed die of release 1.0. ``CONTROL[15:12]`` becomes
+``fail_mask``, one bit for each group, reset 0. The fail pin and
+``STATUS[16]`` then count only the groups whose bit is clear, while fail
+counting, the fail log and every other register are unchanged. The card
+uses the mask to run a search in one group whose fails are expected while
+the other groups' fails still raise the pin. Interface sections 4.4, 7.4
+and 9.2 give the register and its timing. With every bit clear the die
+behaves as release 1.0.
+
+12.1 What differs from release 1.0
+----------------------------------
+
+The frozen RTL, model, bench and constraints of 1.0 stay as they are, so
+that make rebuilds the 1.0 database exactly. The change is a set of
+patches in ``eco/`` that make applies to copies in the build folder, and a
+scripted ECO on the 1.0 layout, whose differences are listed in the
+following table.
+
++-----------------------+------------------------------------------------------+
+| Part                  | Change                                               |
++=======================+======================================================+
+| spi_regs              | four flops ``fail_mask[3:0]`` written with the other |
+|                       | CONTROL bits, and read back in bits 15:12            |
++-----------------------+------------------------------------------------------+
+| sync_unit             | the fail register takes ``|(any_fail & ~fail_mask)`` |
++-----------------------+------------------------------------------------------+
+| model, bench          | the model takes the mask; ``test=fail_mask`` checks  |
+|                       | the pin to the edge                                  |
++-----------------------+------------------------------------------------------+
+| netlist               | 21 cells: the four mask flops on leaves of the       |
+|                       | CONTROL register's clock gates, a gate in front of   |
+|                       | each input of the 1.0 OR of the group flags, a       |
+|                       | decode of a CONTROL read and four AND-OR gates into  |
+|                       | ``read_data[15:12]``; no 1.0 cell is removed,        |
+|                       | resized or moved                                     |
++-----------------------+------------------------------------------------------+
+| scan                  | the mask flops join the shortest chains between two  |
+|                       | flops of their clock root, so the chains hold 608    |
+|                       | flops, one 609                                       |
++-----------------------+------------------------------------------------------+
+| spare cells           | 36 clusters, 288 spares with 108 tie cells           |
+|                       | (integration notes, section 11)                      |
++-----------------------+------------------------------------------------------+
+| repair                | buffers only, on the ECO's own nets                  |
++-----------------------+------------------------------------------------------+
+
+12.2 ECO stages
+---------------
+
+``make eco`` first compares the rebuilt 1.0 ``final.def`` with the
+release's sha256 and stops when they differ. It then synthesizes the
+patched RTL, whose netlist is the reference for equivalence and names
+each new register's data source and clock gate, and runs four stages in
+``build/ixworth_seq_eco``. ``eco_edit`` edits the routed 1.0 database, with
+every 1.0 cell locked: it adds the patch, places each new cell at the mean
+place of the cells that it connects to and legalizes it into a free site,
+puts the new flops into the chains, and places the spares. ``eco_route``
+takes up the wires of the nets whose pins changed, routes them, and
+repairs on extracted wires with every 1.0 cell and net held, so that
+repair can only add buffers on the ECO's nets. ``eco_finish`` and
+``eco_gds`` are the 1.0 finish and GDS steps on the ECO's database. The
+ECO has its own sign-off configuration (``signoff/ixworth_seq_eco.toml``)
+with the same locked limits and a frozen start at the rebuilt 1.0 layout.
