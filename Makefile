@@ -531,17 +531,17 @@ timing_reports_bad: $(TIMING_LAYOUT) $(TIMING_SPEF)
 # The kit's extra DRC rules, which a release run leaves out at this size,
 # run once on the final layout in a --only drc run of their own: a copy of
 # the configuration with them on and eight times the patience.
-DRC_EXTRA_DIR   ?= build/drc_extra
+DRC_EXTRA_DIR   ?= $(CHECK_OUT)/drc_extra
 
 .PHONY: drc_extra
 
-drc_extra: $(BUILD)/final.gds
+drc_extra: $(CHECK_GDS)
 	@mkdir -p $(DRC_EXTRA_DIR)
 	sed -e 's/^extra_rules = false/extra_rules = true/' \
-	  -e 's/^design  = "design.json"/&\npatience = 8/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_DIR)/extra.toml
+	  -e 's/^design  = .*/&\npatience = 8/' $(CHECK_CONFIG) > $(DRC_EXTRA_DIR)/extra.toml
 	grep -q "^extra_rules = true" $(DRC_EXTRA_DIR)/extra.toml
 	grep -q "^patience = 8" $(DRC_EXTRA_DIR)/extra.toml
-	signoff run $(DRC_EXTRA_DIR)/extra.toml --only drc --out $(SIGNOFF_OUT)/drc_extra
+	signoff run $(DRC_EXTRA_DIR)/extra.toml --only drc --out $(DRC_EXTRA_DIR)/signoff
 
 # ----------------------------------------------------------------------------
 # Hand-off views

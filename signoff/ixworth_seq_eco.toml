@@ -33,6 +33,26 @@ keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_core.u_spi.u_regs.fail_mask*", "spare_*_flop_*"]
 reason = "the four CONTROL.fail_mask flops are new sinks on leaves of the CONTROL register's clock gates, and the spare flops are new flops with their clock pins tied low"
 
+# The ECO's own targets: no 1.0 cell removed, resized or moved, and the
+# cells added and the nets rerouted recorded.
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "nets_rerouted"
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
