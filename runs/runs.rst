@@ -94,7 +94,13 @@ capacity, and DRC is the router's marker count.
 | ad214b6, clean checkout   |       |         |        |        |                |      |           |
 | (release_1_0)             |       |         |        |        |                |      |           |
 +---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| ECO of release 1.1 on the | route | +1.132  | 0      | +0.119 | none           | 0    | 0.518     |
+| 1.0 die, commit 24c1325   |       |         |        |        |                |      |           |
+| (eco_1_1)                 |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
 
-The last run is the one that the Makefile builds. Its placement is drawn in
-``ixworth_seq_place.png``, its routed die in ``ixworth_seq_final.png`` and
-its global route congestion in ``ixworth_seq_congestion.png``.
+The release 1.0 run is the one that ``make finish`` builds. Its placement
+is drawn in ``ixworth_seq_place.png``, its routed die in
+``ixworth_seq_final.png`` and its global route congestion in
+``ixworth_seq_congestion.png``. The ECO run is the one that ``make eco``
+builds on it, drawn in ``ixworth_seq_eco.png``.
