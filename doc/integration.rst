@@ -266,9 +266,11 @@ with the commands and registers of the interface specification (sections
 =======
 
 ``make views`` builds the hand-off views from the finished layout into
-``build/ixworth_seq/views/`` and fails if any is missing, empty or lacks its
-content (``runs/views.rst``). ``make signoff`` builds them too. They are
-listed in the following table.
+the build's ``views/`` folder and fails if any is missing, empty or lacks
+its content (``runs/views.rst``). ``make signoff`` builds those of release
+1.1 into ``build/ixworth_seq_eco/views/``, and ``make views`` alone those of
+1.0 into ``build/ixworth_seq/views/``. They are listed in the following
+table.
 
 +----------+------------------------+---------------------------+---------------------------+
 | View     | File                   | Content                   | Use in integration        |
@@ -356,6 +358,14 @@ pad model and at which corner.
 
 10 Status
 =========
+
+Release 1.1 is the die of release 1.0 with the fail mask of the interface
+specification (sections 4.4, 7.4 and 9.2) and the spare cells of section
+11, made as an ECO on the routed 1.0 die. Its pads, pins, outline, supplies,
+clocks and board timing are those of 1.0, and no 1.0 cell moved. Its
+whole sign-off and project checks are recorded in ``runs/eco_1_1.rst`` and
+``runs/release_1_1.rst``, and its figures stand beside those of 1.0 in the
+README. The rest of this section gives release 1.0.
 
 The release build of commit ``ad214b6``, ``make signoff`` from a clean
 checkout, passed the whole sign-off run with 29 checks passed and none
