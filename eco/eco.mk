@@ -94,7 +94,7 @@ ECO_EDIT_INPUTS  = $(BUILD)/final.odb $(BUILD_ECO)/synth.v $(BUILD)/scan_chains.
 ECO_ROUTE_INPUTS = $(BUILD_ECO)/edit.odb $(SDC_ALL) $(ECO_COMMON) $(ECO_DIR)/route.tcl
 ECO_FINAL_INPUTS = $(BUILD_ECO)/route.odb $(SDC_ALL) $(ECO_COMMON) \
                    $(addprefix $(FLOW_DIR)/,finish.tcl report_clock.tcl report_timing.tcl)
-ECO_GDS_INPUTS   = $(BUILD_ECO)/final.def $(FLOW_DIR)/settings.tcl \
+ECO_GDS_INPUTS   = $(BUILD_ECO)/final.def $(BUILD)/sealring.gds $(FLOW_DIR)/settings.tcl \
                    $(addprefix $(FLOW_DIR)/,stream.py fill.py)
 
 $(BUILD_ECO)/edit.sum: $(BUILD_ECO)/synth.v eco_start FORCE
@@ -103,7 +103,8 @@ $(BUILD_ECO)/route.sum: $(BUILD_ECO)/edit.odb FORCE
 	$(call sum_inputs,$(ECO_ROUTE_INPUTS))
 $(BUILD_ECO)/final.sum: $(BUILD_ECO)/route.odb FORCE
 	$(call sum_inputs,$(ECO_FINAL_INPUTS))
-$(BUILD_ECO)/gds.sum: $(BUILD_ECO)/final.odb FORCE
+# The ECO's GDS takes the seal ring that the 1.0 GDS step draws.
+$(BUILD_ECO)/gds.sum: $(BUILD_ECO)/final.odb $(BUILD)/final.gds FORCE
 	$(call sum_inputs,$(ECO_GDS_INPUTS))
 
 eco_stage = $(call run_stage,$(1),$(2),$(BUILD_ECO))
