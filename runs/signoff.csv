@@ -16,3 +16,20 @@ ixworth_seq,setup_slack_ns,1.13255
 ixworth_seq,synth_cells,17642
 ixworth_seq,timed_endpoints,39164
 ixworth_seq,wire_length_um,2.45991e+06
+ixworth_seq_eco,bench_match_wait_cycles,5
+ixworth_seq_eco,bench_power_from_ns,509569
+ixworth_seq_eco,bench_power_to_ns,514140
+ixworth_seq_eco,bench_vectors_per_group_cycle,1
+ixworth_seq_eco,cell_area_um2,518029
+ixworth_seq_eco,core_area_um2,5.2284e+06
+ixworth_seq_eco,die_area_um2,9.09626e+06
+ixworth_seq_eco,excepted_endpoints,2824
+ixworth_seq_eco,exceptions,21
+ixworth_seq_eco,hold_slack_ns,0.119165
+ixworth_seq_eco,max_delays_ns,11.428
+ixworth_seq_eco,period_ns,11.428
+ixworth_seq_eco,power_mw,167.373
+ixworth_seq_eco,setup_slack_ns,1.13166
+ixworth_seq_eco,synth_cells,17682
+ixworth_seq_eco,timed_endpoints,39196
+ixworth_seq_eco,wire_length_um,2.47113e+06
