@@ -171,6 +171,18 @@ tests, ``test=fail_mask`` included, on the patched RTL's netlist and the
 ECO die's netlist, each from four start states. Its other goals measured
 no figure in a run of three checks and failed.
 
+The kit's extra DRC rules ran on the ECO die's GDS in a drc run of their
+own (``make drc_extra CHECK_BUILD=build/ixworth_seq_eco CHECK_OUT=build/eco
+CHECK_CONFIG=signoff/ixworth_seq_eco.toml``, GDS sha256 ``c65c777f2739``
+streamed from the final DEF of sha256 ``a3c6023c745c``, which the release
+build reproduced)::
+
+  PASS  drc          3 of 3 items passed, 3343 s
+        deck: ran 863 KLayout rules, density
+
+with only the 981 Pad.fR notes inside the bond pads' black boxes, as on
+the 1.0 die.
+
 6 Not checked
 =============
 

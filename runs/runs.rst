@@ -98,6 +98,10 @@ capacity, and DRC is the router's marker count.
 | 1.0 die, commit 24c1325   |       |         |        |        |                |      |           |
 | (eco_1_1)                 |       |         |        |        |                |      |           |
 +---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| release 1.1, commit       | route | +1.132  | 0      | +0.119 | none           | 0    | 0.518     |
+| 04ccf44, clean checkout   |       |         |        |        |                |      |           |
+| (release_1_1)             |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
 
 The release 1.0 run is the one that ``make finish`` builds. Its placement
 is drawn in ``ixworth_seq_place.png``, its routed die in
