@@ -97,7 +97,20 @@ The main figures of the run are listed in the following table.
 2 Release run
 =============
 
-RELEASE_RUN
+On the same build, a clean clone of commit ``112c000``, which adds only
+the record, with its ``build/`` linked to that build folder, then ran::
+
+  signoff run signoff/ixworth_seq_eco.toml --release -j 8 --out build/signoff/release
+
+which applies the release bars and compares the figures with the record.
+It ended with exit status 0 after 1,920 s, the lock and record checks
+among its passes::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  frozen       6 of 6 items passed, 210 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS ixworth_seq_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 3 Continuous integration
 ========================
