@@ -102,9 +102,15 @@ the edit database looked for a route that leaves those 100 alone:
 - Every unchanged net held except those with a wire within 5 um of a new
   cell (3,694 nets free): 0 markers, and the same 100 nets moved.
 
-The 100 moved nets are therefore the ones that the new cells' pins need;
-a third attempt would choose sites whose pins the 1.0 wires leave free.
-This stays listed in the README.
+The 100 moved nets are therefore the ones that the new cells' pins need.
+A third run, after the release build, held every unchanged net and moved
+each new cell that the router named as having no pin access to the
+nearest free site in its row or the four rows on either side. The router
+names one such pin a run, and each run took 30 to 40 s, so the search
+moved one decode gate six sites without clearing its pin and then found no
+free site for a second, in a dense part of the SPI register logic, and was
+stopped. A site search that reads the 1.0 wires over each candidate's pins
+directly was not written. The 100 moved nets stay listed in the README.
 
 5 Figures before and after
 ==========================
@@ -188,7 +194,7 @@ the 1.0 die.
 
 - The 100 unchanged nets that the router moved next to the new cells
   (section 4).
-- A pin access that leaves the 1.0 wires alone was not searched for.
+- A pin access that leaves the 1.0 wires alone was searched for in part (section 4).
 - The project's constraint check (``check_constraints.tcl``) reports the
   spare flops' tied clock pins as untimed on the ECO die; it runs on the
   1.0 die in CI, and the sign-off constrained check passes on the ECO die.
