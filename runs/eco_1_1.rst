@@ -98,7 +98,7 @@ the edit database looked for a route that leaves those 100 alone:
 
 - Every unchanged net held as a special net: the router found no access
   point on 98 pins of the new cells, whose Metal1 pins the 1.0 wires
-  cover, and stopped (DRT-0073).
+  cover, and stopped.
 - Every unchanged net held except those with a wire within 5 um of a new
   cell (3,694 nets free): 0 markers, and the same 100 nets moved.
 
