@@ -195,6 +195,9 @@ $(RUNS)/$(TOP)_congestion.png: $(BUILD)/route.odb $(FLOW_DIR)/image_route.tcl
 # Release 1.1, a functional ECO on the routed die of release 1.0
 include eco/eco.mk
 
+# Release 1.2, a metal-only ECO on the routed die of release 1.1
+include eco/eco12.mk
+
 # ----------------------------------------------------------------------------
 # Picture and checks
 # ----------------------------------------------------------------------------

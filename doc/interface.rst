@@ -327,6 +327,8 @@ A double error or an illegal opcode in a decoded line parks the group with an
 error. That line is not output: the output register shows ``10`` from the
 cycle in which the line would have appeared, and the group drains
 (section 4.2). ``GSTATUS`` shows the cause. The next start clears it.
+With ``CONTROL.fail_on_error`` set, the error also raises the fail pin
+(section 4.4).
 
 4 Run control
 =============
@@ -382,9 +384,10 @@ start that arrives during it is pending until it completes (section 4.1).
 ------------
 
 ``fail`` is high when any group whose bit in ``CONTROL.fail_mask`` is clear
-has a nonzero fail count. It is registered on ``clk`` and falls at the start
-of the groups concerned, one cycle before their first vector. It is an
-asynchronous output. ``STATUS[16]`` reads the same register.
+has a nonzero fail count, or has its error bit (``STATUS[8+g]``, section 3.7)
+set while ``CONTROL.fail_on_error`` is set. It is registered on ``clk`` and
+falls at the start of the groups concerned, one cycle before their first
+vector. It is an asynchronous output. ``STATUS[16]`` reads the same register.
 
 The register takes the fail counts and the mask as they stand in the cycle
 before, so the pin moves one edge after either of them changes. A failing
@@ -408,6 +411,35 @@ read through their registers. A group's mask bit set while its count is
 nonzero, with no unmasked group failing, lowers the pin at ``m+1``, and the
 bit cleared raises it at ``m+1``. With every mask bit clear, which is the
 reset value, the pin and ``STATUS[16]`` behave as in release 1.0.
+
+Release 1.2 adds ``CONTROL.fail_on_error`` (bit 16, reset 0 on ``rst_n``). A
+group that parks with an error (section 3.7) outputs no more vectors and
+counts no more fails, so with the bit clear a card that watches only
+``fail`` reads that run as a pass. With the bit set, a group's error bit acts
+on the pin exactly as a nonzero fail count does, subject to the same mask
+bit:
+
+- The error bit of group ``g`` is set at the edge ``p`` that ends the cycle
+  in which the line with the error is decoded, the edge from which the
+  group's output register shows ``10`` in place of that line (section 3.4).
+  The pin's register takes it at edge ``p+1``, as it takes a count at
+  ``c+1``, so the pin rises at ``p+1`` when the group's mask bit is clear
+  and no other cause holds it high already.
+- A ``CONTROL`` write that the port executes in the cycle ending at edge
+  ``m`` loads the bit at ``m`` and moves the pin at ``m+1``. Setting it
+  while an unmasked group is parked with an error raises the pin; clearing
+  it while that is the only cause lowers it. A mask bit set or cleared
+  moves the error term of its group at ``m+1`` in the same way.
+- A start of the group clears its error bit at the edge at which it clears
+  the counts, so the pin falls at a start as before. A soft reset of the
+  group clears the error bit with its counters and status (section 8).
+- A group parked with an error may also have a nonzero count from vectors
+  before the park. Either cause holds the pin high.
+
+With ``fail_on_error`` clear, which is the reset value, the pin and
+``STATUS[16]`` behave as in release 1.1. Bit 16 read 0 and did nothing in
+releases 1.0 and 1.1, so host software writes it as 0 unless it wants the
+error term.
 
 5 Compare
 =========
@@ -604,7 +636,8 @@ listed in the following table.
 +--------+------------+------+-------------------------------------------------+
 | 0x0001 | CONTROL    | RW   | [0] west FIFO enable, [1] east FIFO enable,     |
 |        |            |      | [7:4] run_mask, [11:8] sync_mask,               |
-|        |            |      | [15:12] fail_mask (section 4.4), reset 0        |
+|        |            |      | [15:12] fail_mask, [16] fail_on_error           |
+|        |            |      | (section 4.4), reset 0                          |
 +--------+------------+------+-------------------------------------------------+
 | 0x0002 | COMMAND    | WO   | [0] start, [1] halt, [2] bist, [7:4] soft reset |
 |        |            |      | of groups 0 to 3; reads 0                       |
@@ -869,6 +902,23 @@ Meetings of starts, halts and soft resets are listed in the following table.
 | CONTROL write            | The order is free. The start clears the      | 4.4                |
 | (fail_mask) and a start  | group's counts, and the pin takes the counts |                    |
 | of the same group        | and the mask one edge after each changes.    |                    |
++--------------------------+----------------------------------------------+--------------------+
+| CONTROL write            | Both reach the pin's register at the same    | 4.4,               |
+| (fail_on_error) at the   | edge. Setting the bit at ``m = p`` raises    | test=fail_on_error |
+| edge at which an         | the pin at ``p+1``; clearing it at ``m = p`` |                    |
+| unmasked group's error   | keeps the pin low, with no other cause.      |                    |
+| bit is set (``m = p``)   |                                              |                    |
++--------------------------+----------------------------------------------+--------------------+
+| CONTROL write that       | The pin rises at ``p+1`` and falls at        | 4.4                |
+| clears fail_on_error one | ``m+1``, a pulse of one or two cycles. The   |                    |
+| or two cycles after an   | card sets the bit before the run, and leaves |                    |
+| error park (``m = p+1``  | it set until it has read the pin.            |                    |
+| or ``p+2``), no other    |                                              |                    |
+| cause                    |                                              |                    |
++--------------------------+----------------------------------------------+--------------------+
+| Start of a group parked  | The start clears the error bit at the edge   | 4.4,               |
+| with an error, with      | at which it clears the counts: the pin falls | test=fail_on_error |
+| fail_on_error set        | one cycle before the group's first vector.   |                    |
 +--------------------------+----------------------------------------------+--------------------+
 
 9.3 Match agreement
