@@ -451,7 +451,7 @@ capture_timing_bad: $(BUILD)/final.odb
 SIGNOFF_CONFIG  := signoff/$(TOP).toml
 SIGNOFF_OUT     := build/signoff
 
-.PHONY: signoff_function signoff_function_eco signoff_early signoff test
+.PHONY: signoff_function signoff_function_eco signoff_function_eco12 signoff_early signoff test
 
 # Function checks on the RTL and bench.
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -462,6 +462,10 @@ signoff_function:
 # The same on the patched RTL and bench of release 1.1.
 signoff_function_eco: eco_src
 	signoff run $(SIGNOFF_ECO) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_eco
+
+# The same on the patched RTL and bench of release 1.2.
+signoff_function_eco12: eco12_src
+	signoff run $(SIGNOFF_ECO12) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_eco12
 
 # Constraints and taps on the globally placed die, in every mode and corner.
 signoff_early: $(BUILD)/global.odb
@@ -652,24 +656,45 @@ define project_checks
 endef
 
 # The whole sign-off from a clean checkout: the 1.0 die, the ECO of release
-# 1.1 on it, the ECO configuration's sign-off, and the project checks on
-# the ECO die. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv; a release run (signoff run ... --release) compares its
-# figures with that record, so it runs on its own once the record is in.
+# 1.1 on it, the metal-only ECO of release 1.2 on that, the 1.2
+# configuration's sign-off, and the project checks on the 1.2 die.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; a
+# release run (signoff run ... --release) compares its figures with that
+# record, so it runs on its own once the record is in.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_ECO     := signoff/$(TOP)_eco.toml
+SIGNOFF_ECO12   := signoff/$(TOP)_eco12.toml
 ECO_CHECK_OUT   := build/eco
 ECO_CHECK_VARS  := CHECK_BUILD=$(BUILD_ECO) CHECK_OUT=$(ECO_CHECK_OUT) CHECK_RTL='$$(ECO_RTL_FILES)' \
                    CHECK_CONFIG=$(SIGNOFF_ECO) RESET_NETLIST=$(ECO_CHECK_OUT)/scan/netlist.v
+ECO12_CHECK_OUT := build/eco12
+ECO12_CHECK_VARS := CHECK_BUILD=$(BUILD_ECO12) CHECK_OUT=$(ECO12_CHECK_OUT) CHECK_RTL='$$(ECO12_RTL_FILES)' \
+                   CHECK_CONFIG=$(SIGNOFF_ECO12) RESET_NETLIST=$(ECO12_CHECK_OUT)/scan/netlist.v
 
-.PHONY: eco_checks checks_1_0 signoff_1_0
+.PHONY: eco12_checks eco_checks checks_1_0 signoff_1_1 signoff_1_0 drc_extra_eco12
 
+eco12_checks: eco12
+	status=0; \
+	$(call project_checks,$(ECO12_CHECK_VARS),$(ECO12_CHECK_OUT)/scan/netlist.v); \
+	exit $$status
+
+signoff: eco12
+	status=0; \
+	signoff run $(SIGNOFF_ECO12) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco12 || status=1; \
+	$(MAKE) --no-print-directory eco12_checks || status=1; \
+	exit $$status
+
+# The kit's extra DRC rules on the 1.2 die, in a run of their own.
+drc_extra_eco12: eco12
+	$(MAKE) --no-print-directory drc_extra $(ECO12_CHECK_VARS)
+
+# The same for release 1.1, on its own configuration.
 eco_checks: eco
 	status=0; \
 	$(call project_checks,$(ECO_CHECK_VARS),$(ECO_CHECK_OUT)/scan/netlist.v); \
 	exit $$status
 
-signoff: eco
+signoff_1_1: eco
 	status=0; \
 	signoff run $(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco || status=1; \
 	$(MAKE) --no-print-directory eco_checks || status=1; \
@@ -691,8 +716,9 @@ signoff_1_0: finish
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-TEST_TARGETS    ?= signoff_function signoff_function_eco ci equiv equiv_mutants signoff_early gating_share \
-                   reset_check bench_probes eco_bench eco_bench_bad
+TEST_TARGETS    ?= signoff_function signoff_function_eco signoff_function_eco12 ci equiv equiv_mutants \
+                   signoff_early gating_share reset_check bench_probes eco_bench eco_bench_bad eco12_bench \
+                   eco12_bench_bad
 
 test:
 	@pass=0; fail=0; failed=""; \
