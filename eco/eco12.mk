@@ -19,8 +19,9 @@ ECO12_RTL_FILES  = $(patsubst $(RTL_DIR)/%,$(ECO12_SRC)/$(RTL_DIR)/%,$(RTL_FILES
 # ----------------------------------------------------------------------------
 
 # The 1.1 patched RTL, model and bench are copied and patched again.
-# design.json is rewritten to name the copies and to add the bench run of
-# fail_on_error.
+# design.json is rewritten to name the copies, and its run of fail_mask
+# becomes one of fail_pin, which runs fail_mask and then fail_on_error, so
+# that the bench keeps twelve runs at most.
 ECO12_SRC_INPUTS := $(ECO_SRC_INPUTS) $(ECO12_PATCHES) $(ECO_DIR)/eco12.mk
 
 $(BUILD_ECO12)/src.sum: $(ECO_SRC)/design.json FORCE
@@ -32,9 +33,11 @@ $(ECO12_SRC)/design.json: $(BUILD_ECO12)/src.sum
 	cp -r $(ECO_SRC)/$(RTL_DIR) $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO12_SRC)/
 	for patch in $(ECO12_PATCHES); do patch -s -p1 -d $(ECO12_SRC) < $$patch; done
 	sed -E -e 's#"$(ECO_SRC)/#"$(ECO12_SRC)/#' \
-	  -e 's#^( *)"\+test=fail_mask"$$#\1"+test=fail_mask",\n\1"+test=fail_on_error"#' $(ECO_SRC)/design.json > $@
-	grep -q '"+test=fail_on_error"' $@
+	  -e 's#^( *)"\+test=fail_mask"$$#\1"+test=fail_pin"#' $(ECO_SRC)/design.json > $@
+	grep -q '"+test=fail_pin"' $@
+	! grep -q '"+test=fail_mask"' $@
 	! grep -q '"$(ECO_SRC)/' $@
+	runs=$$(grep -c '"+test=' $@); [ "$$runs" -le 12 ] || { echo "$@: $$runs bench runs, at most 12"; exit 1; }
 
 eco12_src: $(ECO12_SRC)/design.json
 
@@ -45,7 +48,7 @@ eco12_src: $(ECO12_SRC)/design.json
 ECO12_BENCH_DIR    := $(BUILD_ECO12)/bench
 ECO12_BAD_DIR      := $(BUILD_ECO12)/bench_bad
 ECO12_LATE_PATCH   := tests/cases/fail_on_error_one_cycle_late.patch
-ECO12_TESTS        := $(ECO_TESTS) fail_on_error
+ECO12_TESTS        := $(ECO_TESTS) fail_on_error fail_pin
 
 ECO12_BENCH_FILES   = $(addprefix $(ECO12_SRC)/,$(BENCH_SOURCES))
 ECO12_LATE_RTL      = $(patsubst $(RTL_DIR)/%,$(ECO12_BAD_DIR)/late/$(RTL_DIR)/%,$(RTL_FILES))
@@ -56,7 +59,7 @@ eco12_run           = $(call sim_bench,ixworth_tb,$(RESET_MODELS),$(1) $(ECO12_B
 .PHONY: eco12_bench eco12_bench_bad
 
 # Every run of releases 1.0 and 1.1, with fail_on_error clear, and
-# test=fail_on_error on the 1.2 RTL
+# test=fail_on_error and test=fail_pin on the 1.2 RTL
 eco12_bench: eco12_src
 	@mkdir -p $(ECO12_BENCH_DIR)
 	@failed=0; \

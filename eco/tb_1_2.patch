@@ -1,5 +1,5 @@
 # ============================================================================
-# tb_1_2.patch    testbench run test=fail_on_error
+# tb_1_2.patch    testbench runs test=fail_on_error and test=fail_pin
 # ============================================================================
 
 diff -ru a/tb/ixworth_tb.sv b/tb/ixworth_tb.sv
@@ -123,7 +123,7 @@ diff -ru a/tb/ixworth_tb.sv b/tb/ixworth_tb.sv
        spi.reg_expect(REG_CONTROL, model.control(), $sformatf("CONTROL with fail_mask %04b", walk[i]));
        spi.check_status();
      end
-@@ -2312,6 +2334,400 @@
+@@ -2312,6 +2334,447 @@
    endtask
  
    // ==========================================================================
@@ -521,10 +521,57 @@ diff -ru a/tb/ixworth_tb.sv b/tb/ixworth_tb.sv
 +  endtask
 +
 +  // ==========================================================================
++  // Fail pin, both parts in one run
++  // ==========================================================================
++
++  // fail pin bookkeeping at its values from the start of a run
++  function automatic void clear_fail_state();
++    fail_rest       = 1'b0;
++    fail_registered = 1'b0;
++    counted         = '{4{4'd0}};
++    fail_last       = 1'b0;
++    fail_moved_at   = -1;
++    fail_watch_from = -1;
++    fail_high_first = -1;
++    fail_high_last  = -1;
++    control_edge    = -1;
++    control_value   = 32'd0;
++    mask_loaded_at  = -1;
++    mask_sck_edge   = -1;
++    error_set_at    = -1;
++    foreach (error_edge[g]) error_edge[g] = -1;
++    clear_spans();
++  endfunction
++
++  // test=fail_mask, then test=fail_on_error. Between them rst_n is held low
++  // as long as at the start of a run, and the model and the bench's fail
++  // pin state are reset with it, so that the second part starts with the
++  // registers and checks that it has alone. The vector and fail-log SRAMs
++  // keep what the first part wrote, as rst_n leaves them.
++  task automatic run_fail_pin();
++    longint released;
++    run_fail_mask();
++    settle();
++    fail_exact = 1'b0;
++    @(negedge clk);
++    #1.3;
++    rst_n = 1'b0;
++    chip_reset_seen();
++    repeat (8) @(negedge clk);
++    #2.1;
++    rst_n = 1'b1;
++    released = cycle;
++    clear_fail_state();
++    repeat (6) @(negedge clk);
++    $display("fail_mask part passed, rst_n released after edge %0d", released);
++    run_fail_on_error();
++  endtask
++
++  // ==========================================================================
    // Main
    // ==========================================================================
  
-@@ -2368,20 +2784,21 @@
+@@ -2368,20 +2831,22 @@
      if (test_name inside {"workload", "one_group", "match_wait", "phase"}) calibrate();
  
      case (test_name)
@@ -556,6 +603,7 @@ diff -ru a/tb/ixworth_tb.sv b/tb/ixworth_tb.sv
 +      "bist_fault":    run_bist_fault();
 +      "fail_mask":     run_fail_mask();
 +      "fail_on_error": run_fail_on_error();
++      "fail_pin":      run_fail_pin();
 +      default:         fail_now($sformatf("unknown test %s", test_name));
      endcase
  

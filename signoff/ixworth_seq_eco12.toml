@@ -4,7 +4,8 @@
 
 # The same locked limits as releases 1.0 and 1.1. The design description
 # names the 1.2 patched copies of the RTL, model and bench, whose bench runs
-# the 1.0 and 1.1 tests and test=fail_on_error.
+# the eleven 1.0 tests and test=fail_pin, which runs the 1.1 test=fail_mask
+# and then test=fail_on_error, since a bench has twelve runs at most.
 include = "signoff/ixworth_seq.limits.toml"
 design  = "build/ixworth_seq_eco12/src/design.json"
 
