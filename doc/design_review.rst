@@ -291,3 +291,54 @@ states, the mask register and the fail register), in the mask's reset and
 its recovery and removal, in the scan links of the new flops (no lockup
 needed, hold +0.192 ns or more at the fast corner) or in the spares' ties
 (6 inputs a tie cell against the fanout limit of 8).
+
+4 Release 1.2
+=============
+
+The plan of release 1.2, the error term of the fail pin made as a
+metal-only ECO on the spare cells of the routed 1.1 die, was checked
+against the requirements, the 1.1 files and records, and the sign-off
+command's notes on frozen layouts and metal-only ECOs before the change was
+written. Findings P1 to P4 come from that check. Once the change was built,
+its cases were worked through on the built die (wire lengths from the used
+spares, setup, hold and slew on the new nets at the slow and fast corners,
+the new flop's clock, reset and scan link in shift, the frozen check's lines
+and what remains of the spares); findings W1 onward come from that reading.
+The following table gives each with its failing case, severity, fix and
+cover, in the terms of section 1.
+
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by                 |
++======+====================================+==========+====================================+============================+
+| P1   | An inverter made from a spare      | high     | Each inverter is its cluster's     | sign-off equiv (the        |
+|      | NAND2 with one input left on its   |          | INV; the spare's other forms are a | netlist proved equal to    |
+|      | tie net holds its output at 1      |          | NOR2 with one input tied or a      | the 1.2 RTL's), and        |
+|      | whatever the other input does, so  |          | NAND2 with both inputs joined. The | test=fail_on_error in      |
+|      | the error term or the read-back    |          | edit wires both inputs of every    | sign-off gatesim on the    |
+|      | would stick.                       |          | NAND2 that it uses.                | final netlist              |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| P2   | The 1.1 records keep the start's   | medium   | ``eco/metal_settings.tcl`` holds   | make eco12_start in make   |
+|      | sum as 12 digits                   |          | the full sha256 of the rebuilt 1.1 | signoff (``ECO 1.2 START   |
+|      | (``a3c6023c745c``), and a start    |          | ``final.def``, which make compares | PASS``)                    |
+|      | check against a prefix, or against |          | in full before the edit; the GDS   |                            |
+|      | the GDS, whose stream differs from |          | is not compared.                   |                            |
+|      | run to run, would pass a different |          |                                    |                            |
+|      | die or fail the same one.          |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| P3   | test=fail_mask's inherited CONTROL | medium   | The 1.2 bench patch writes the     | test=fail_mask on the 1.2  |
+|      | read-back walk writes              |          | walk's value as                    | RTL (make eco12_bench) and |
+|      | ``32'hFFFF_000C``, which now sets  |          | ``32'hFFFE_000C``, bit 16 clear.   | the final netlist          |
+|      | ``fail_on_error``: the rest of the |          |                                    | (sign-off gatesim)         |
+|      | 1.1 test, up to its reset, no      |          |                                    |                            |
+|      | longer runs with the bit clear, as |          |                                    |                            |
+|      | every 1.1 run must on the 1.2      |          |                                    |                            |
+|      | design.                            |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| P4   | The 1.1 edit marked every spare,   | high     | The edit clears the marks of the   | the eco12_edit and         |
+|      | tie cell and tie net dont_touch,   |          | 16 used spares and of the 11 tie   | eco12_splice logs (520     |
+|      | and the database refuses to change |          | nets that they leave, only, and    | marks set again), and a    |
+|      | the connections of a marked cell   |          | writes every 1.1 mark to           | query of the final         |
+|      | or net, so the edit stops; clearing|          | ``marks.txt``; the splice stage    | database                   |
+|      | every mark would leave the unused  |          | sets them all again after          |                            |
+|      | spares open to a later repair.     |          | routing.                           |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+

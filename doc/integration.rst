@@ -428,3 +428,53 @@ joins), RESET_B on a reset net of that domain, SCE on the scan enable, and
 SCD and Q linked into a chain next to a flop of the same clock root, or it
 stays out of the scan test and is listed so. Such a change is checked as a
 frozen layout with its base layers kept.
+
+Release 1.2 uses 16 of the 288 spares for ``CONTROL.fail_on_error``
+(``eco/metal_settings.tcl``, ``runs/eco_1_2.rst``), all in the four tiles at
+the centre of the core, where the fail pin's logic and the CONTROL
+register lie. They are listed in the following table.
+
++------------------+-------------------------------+---------------------------------------------+
+| Cluster          | Spares used                   | Function                                    |
++==================+===============================+=============================================+
+| spare_3_4_1      | nand2_0, nand2_1, inv_0       | error term of group 0 into                  |
+|                  |                               | ``eco_fail_unmasked_0``                     |
++------------------+-------------------------------+---------------------------------------------+
+| spare_3_3_0      | nand2_0, nand2_1, inv_0       | error term of group 1                       |
++------------------+-------------------------------+---------------------------------------------+
+| spare_4_4_0      | nand2_0, nand2_1, inv_0       | error term of group 2                       |
++------------------+-------------------------------+---------------------------------------------+
+| spare_4_3_0      | nand2_0, nand2_1, inv_0       | error term of group 3                       |
++------------------+-------------------------------+---------------------------------------------+
+| spare_4_3_1      | nand2_0, nand2_1, inv_0       | CONTROL read-back into ``read_data[16]``    |
++------------------+-------------------------------+---------------------------------------------+
+| spare_4_4_1      | flop_0                        | the ``fail_on_error`` register, in chain 5  |
++------------------+-------------------------------+---------------------------------------------+
+
+The used spares and the tie nets that they left keep their dont_touch
+marks, as every other spare and tie does. Each used cluster's tie cells
+still drive its unused inputs, so no tie cell is left without a load. The
+spares left for another change are listed in the following table.
+
++-----------------+-------------+-------------------------------+
+| Kind            | Left of 1.1 | In the four centre tiles      |
++=================+=============+===============================+
+| NAND2           | 62 of 72    | 6 of 16                       |
++-----------------+-------------+-------------------------------+
+| NOR2            | 72 of 72    | 16 of 16                      |
++-----------------+-------------+-------------------------------+
+| inverter        | 31 of 36    | 3 of 8                        |
++-----------------+-------------+-------------------------------+
+| multiplexer     | 36 of 36    | 8 of 8                        |
++-----------------+-------------+-------------------------------+
+| buffer          | 36 of 36    | 8 of 8                        |
++-----------------+-------------+-------------------------------+
+| scan flop       | 35 of 36    | 7 of 8                        |
++-----------------+-------------+-------------------------------+
+| all spares      | 272 of 288  | 48 of 64                      |
++-----------------+-------------+-------------------------------+
+
+30 clusters are whole, two of them (``spare_3_3_1`` and ``spare_3_4_0``) in
+the centre tiles. A NOR2 with one input left on its tie net serves as an
+inverter where a cluster's inverter is used; a NAND2 with one input tied
+does not, since its output then holds at 1.

@@ -965,3 +965,82 @@ repair can only add buffers on the ECO's nets. ``eco_finish`` and
 ``eco_gds`` are the 1.0 finish and GDS steps on the ECO's database. The
 ECO has its own sign-off configuration (``signoff/ixworth_seq_eco.toml``)
 with the same locked limits and a frozen start at the rebuilt 1.0 layout.
+
+13 Release 1.2
+==============
+
+Release 1.2 adds a second late change, made as a metal-only ECO on the
+routed die of release 1.1 with the spare cells that 1.1 placed. A group
+that parks with an error (a double error or an illegal opcode, interface
+section 3.7) outputs no more vectors and counts no more fails, so a card
+that watches only the fail pin read such a run as a pass. ``CONTROL[16]``
+becomes ``fail_on_error``, reset 0 on the core reset. While it is set, a
+group's error bit (``STATUS[8+g]``) raises the fail pin as a nonzero fail
+count does, under the same ``fail_mask`` bit. Interface sections 3.7, 4.4,
+7.4 and 9.2 give the register and its cycles. With the bit clear the die
+behaves as release 1.1; host software writes the bit as 0 unless it wants
+the error term.
+
+13.1 What differs from release 1.1
+----------------------------------
+
+The frozen RTL, model, bench and constraints of 1.0, the 1.1 patches and
+the 1.0 and 1.1 flow scripts stay as they are, so that make rebuilds 1.0
+and then 1.1 exactly. The change is a second set of patches in ``eco/``
+that make applies on top of the 1.1 patched copies, and a scripted
+metal-only ECO on the 1.1 layout, whose differences are listed in the
+following table.
+
++-----------------------+------------------------------------------------------+
+| Part                  | Change                                               |
++=======================+======================================================+
+| spi_regs              | one flop ``fail_on_error`` written with the other    |
+|                       | CONTROL bits, and read back in bit 16                |
++-----------------------+------------------------------------------------------+
+| sync_unit             | the fail register takes                              |
+|                       | ``|((any_fail | (error & {4{fail_on_error}}))``      |
+|                       | ``& ~fail_mask)``                                    |
++-----------------------+------------------------------------------------------+
+| model, bench          | the model takes the bit; ``test=fail_on_error``      |
+|                       | checks the pin to the edge, and ``test=fail_mask``   |
+|                       | writes bit 16 as 0                                   |
++-----------------------+------------------------------------------------------+
+| netlist               | no cell added, removed, resized or moved: 15 spare   |
+|                       | gates and one spare scan flop of six clusters are    |
+|                       | taken off their tie nets and wired in. Each group's  |
+|                       | 1.1 mask gate takes ``any_fail | (error &``          |
+|                       | ``fail_on_error)`` from a NAND2 pair and an          |
+|                       | inverter, and ``read_data[16]`` takes the 1.1 data   |
+|                       | OR ``fail_on_error`` on a CONTROL read in the same   |
+|                       | form                                                 |
++-----------------------+------------------------------------------------------+
+| scan                  | the spare flop joins chain 5 between two flops of    |
+|                       | its clock root, so the chains hold 608 flops, two    |
+|                       | 609                                                  |
++-----------------------+------------------------------------------------------+
+| routing               | only the 42 nets whose pins changed are routed       |
+|                       | again; every other net keeps its 1.1 wires           |
++-----------------------+------------------------------------------------------+
+| spare cells           | 272 spares are left in 30 whole clusters and six     |
+|                       | used ones (integration notes, section 11)            |
++-----------------------+------------------------------------------------------+
+
+13.2 ECO stages
+---------------
+
+``make eco12`` first compares the rebuilt 1.1 ``final.def`` with the
+release's full sha256 (``eco/metal_settings.tcl``) and stops when they
+differ. It then synthesizes the 1.2 patched RTL, whose netlist is the
+reference for equivalence and names the new register's data source and
+clock gate, and runs its stages in ``build/ixworth_seq_eco12``.
+``eco12_edit`` wires the spares that ``eco/metal_settings.tcl`` names by
+hand into the routed 1.1 database, with no cell added or moved, links the
+spare flop into a chain, and takes off the wires of the changed nets.
+``eco12_route`` reads the edit's DEF into a session of its own, holds every
+other routed net as special wires, and routes the changed nets alone.
+``eco12_splice`` puts their wiring into the edit's DEF and sets the 1.1
+dont_touch marks again. ``eco12_finish`` and ``eco12_gds`` are the finish
+and GDS steps of 1.0 and 1.1. The change has its own sign-off
+configuration (``signoff/ixworth_seq_eco12.toml``) with the same locked
+limits and a frozen start at the rebuilt 1.1 layout that keeps its base
+layers.

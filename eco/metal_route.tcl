@@ -2,13 +2,12 @@
 # metal_route.tcl    routes of the changed nets, every other net held
 # ============================================================================
 #
-# A scratch session read from the edit's DEF, since a database read back
-# from .odb stops the router once nets are made special. Every unchanged
-# net that has wires is made a special net with its shapes as special
-# wires, so that the router must route round it, and only the changed nets
-# are routed, with any net listed in freed_nets (metal_settings.tcl). The
-# routed nets' wiring is then spliced into the edit's DEF by
-# metal_splice.tcl.
+# A scratch session read from the edit's DEF. Every unchanged net that has
+# wires is made a special net with its shapes as special wires, so that the
+# router must route round it, and only the changed nets are routed, with
+# any net listed in freed_nets (metal_settings.tcl). The scratch database is
+# never written back: metal_splice.tcl takes the routed nets' wiring from
+# its DEF into the edit's DEF.
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(ECO_DIR)/metal_settings.tcl
