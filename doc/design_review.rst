@@ -335,7 +335,7 @@ cover, in the terms of section 1.
 |      | design.                            |          |                                    |                            |
 +------+------------------------------------+----------+------------------------------------+----------------------------+
 | P4   | The 1.1 edit marked every spare,   | high     | The edit clears the marks of the   | the eco12_edit and         |
-|      | tie cell and tie net dont_touch,   |          | 16 used spares and of the 11 tie   | eco12_splice logs (520     |
+|      | tie cell and tie net dont_touch,   |          | 17 used spares and of the 12 tie   | eco12_splice logs (520     |
 |      | and the database refuses to change |          | nets that they leave, only, and    | marks set again), and a    |
 |      | the connections of a marked cell   |          | writes every 1.1 mark to           | query of the final         |
 |      | or net, so the edit stops; clearing|          | ``marks.txt``; the splice stage    | database                   |

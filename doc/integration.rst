@@ -429,9 +429,9 @@ SCD and Q linked into a chain next to a flop of the same clock root, or it
 stays out of the scan test and is listed so. Such a change is checked as a
 frozen layout with its base layers kept.
 
-Release 1.2 uses 16 of the 288 spares for ``CONTROL.fail_on_error``
-(``eco/metal_settings.tcl``, ``runs/eco_1_2.rst``), all in the four tiles at
-the centre of the core, where the fail pin's logic and the CONTROL
+Release 1.2 uses 17 of the 288 spares for ``CONTROL.fail_on_error``
+(``eco/metal_settings.tcl``, ``runs/eco_1_2.rst``), all but one in the four
+tiles at the centre of the core, where the fail pin's logic and the CONTROL
 register lie. They are listed in the following table.
 
 +------------------+-------------------------------+---------------------------------------------+
@@ -440,7 +440,10 @@ register lie. They are listed in the following table.
 | spare_3_4_1      | nand2_0, nand2_1, inv_0       | error term of group 0 into                  |
 |                  |                               | ``eco_fail_unmasked_0``                     |
 +------------------+-------------------------------+---------------------------------------------+
-| spare_3_3_0      | nand2_0, nand2_1, inv_0       | error term of group 1                       |
+| spare_3_3_0      | nand2_0, nand2_1, inv_0,      | error term of group 1, and the              |
+|                  | flop_0                        | ``fail_on_error`` register, in chain 6, on  |
+|                  |                               | a leaf of the CONTROL clock gate whose      |
+|                  |                               | buffer stands 69 um away                    |
 +------------------+-------------------------------+---------------------------------------------+
 | spare_4_4_0      | nand2_0, nand2_1, inv_0       | error term of group 2                       |
 +------------------+-------------------------------+---------------------------------------------+
@@ -448,7 +451,8 @@ register lie. They are listed in the following table.
 +------------------+-------------------------------+---------------------------------------------+
 | spare_4_3_1      | nand2_0, nand2_1, inv_0       | CONTROL read-back into ``read_data[16]``    |
 +------------------+-------------------------------+---------------------------------------------+
-| spare_4_4_1      | flop_0                        | the ``fail_on_error`` register, in chain 5  |
+| spare_4_5_0      | buf_0                         | write data bit 16 from ``data_q[16]`` to    |
+|                  |                               | the register                                |
 +------------------+-------------------------------+---------------------------------------------+
 
 The used spares and the tie nets that they left keep their dont_touch
@@ -467,14 +471,15 @@ spares left for another change are listed in the following table.
 +-----------------+-------------+-------------------------------+
 | multiplexer     | 36 of 36    | 8 of 8                        |
 +-----------------+-------------+-------------------------------+
-| buffer          | 36 of 36    | 8 of 8                        |
+| buffer          | 35 of 36    | 8 of 8                        |
 +-----------------+-------------+-------------------------------+
 | scan flop       | 35 of 36    | 7 of 8                        |
 +-----------------+-------------+-------------------------------+
-| all spares      | 272 of 288  | 48 of 64                      |
+| all spares      | 271 of 288  | 48 of 64                      |
 +-----------------+-------------+-------------------------------+
 
-30 clusters are whole, two of them (``spare_3_3_1`` and ``spare_3_4_0``) in
-the centre tiles. A NOR2 with one input left on its tie net serves as an
+30 clusters are whole, three of them (``spare_3_3_1``, ``spare_3_4_0`` and
+``spare_4_4_1``) in the centre tiles. Tile 4_3 has no NAND2 or inverter
+left. A NOR2 with one input left on its tie net serves as an
 inverter where a cluster's inverter is used; a NAND2 with one input tied
 does not, since its output then holds at 1.

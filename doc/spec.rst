@@ -1006,22 +1006,23 @@ following table.
 |                       | writes bit 16 as 0                                   |
 +-----------------------+------------------------------------------------------+
 | netlist               | no cell added, removed, resized or moved: 15 spare   |
-|                       | gates and one spare scan flop of six clusters are    |
-|                       | taken off their tie nets and wired in. Each group's  |
+|                       | gates, a spare buffer and a spare scan flop of six   |
+|                       | clusters are taken off their tie nets and wired in.  |
+|                       | Each group's                                         |
 |                       | 1.1 mask gate takes ``any_fail | (error &``          |
 |                       | ``fail_on_error)`` from a NAND2 pair and an          |
 |                       | inverter, and ``read_data[16]`` takes the 1.1 data   |
 |                       | OR ``fail_on_error`` on a CONTROL read in the same   |
 |                       | form                                                 |
 +-----------------------+------------------------------------------------------+
-| scan                  | the spare flop joins chain 5 between two flops of    |
+| scan                  | the spare flop joins chain 6 between two flops of    |
 |                       | its clock root, so the chains hold 608 flops, two    |
 |                       | 609                                                  |
 +-----------------------+------------------------------------------------------+
-| routing               | only the 42 nets whose pins changed are routed       |
+| routing               | only the 44 nets whose pins changed are routed       |
 |                       | again; every other net keeps its 1.1 wires           |
 +-----------------------+------------------------------------------------------+
-| spare cells           | 272 spares are left in 30 whole clusters and six     |
+| spare cells           | 271 spares are left in 30 whole clusters and six     |
 |                       | used ones (integration notes, section 11)            |
 +-----------------------+------------------------------------------------------+
 

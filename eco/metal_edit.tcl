@@ -51,6 +51,7 @@ foreach inst [$block getInsts] {
 }
 
 set edited_nets {}
+set functions   {}
 set file [open $::env(ECO_SYNTH)]
 set patched [read $file]
 close $file
@@ -165,6 +166,8 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+# The flop joins the leaf whose buffer is nearest, so that its clock is a
+# short branch near the leaf's driver.
 set leaf ""
 foreach gate [lsort -unique $gates] {
   foreach net [leaf_nets $gate] {
@@ -172,11 +175,7 @@ foreach gate [lsort -unique $gates] {
     if {[llength $sinks] >= $max_leaf_sinks} {
       continue
     }
-    set sum 0
-    foreach sink $sinks {
-      incr sum [distance $flop_place [centre $sink]]
-    }
-    set cost [expr {$sum / [llength $sinks]}]
+    set cost [distance $flop_place [centre [[driver_of $net] getInst]]]
     if {$leaf eq "" || $cost < $leaf_cost} {
       set leaf      $net
       set leaf_cost $cost
@@ -227,8 +226,17 @@ if {$enable eq ""} {
   error "metal: no scan enable net with fewer than $max_fanout loads within $enable_reach um"
 }
 
+# Write data bit 16 reaches the flop through the spare buffer next to its
+# register.
+set data_buffer [spare $data_cluster buf 0]
+set data_net    [new_net eco12_fail_on_error_d]
+wire_input $data_buffer A [output_of [register $source]]
+attach     $data_buffer X $data_net
+lappend functions [format "%-24s %s = BUF(%s)" [$data_buffer getName] [$data_net getName] \
+  [[output_of [register $source]] getName]]
+
 set foe [new_net [escaped $flop_name]]
-wire_input $flop D       [output_of [register $source]]
+wire_input $flop D       $data_net
 wire_input $flop CLK     $leaf
 wire_input $flop RESET_B $reset
 wire_input $flop SCE     $enable
@@ -240,7 +248,6 @@ attach     $flop Q       $foe
 
 # The 1.1 mask gate of each group takes the flag through the NAND2 pair in
 # place of the flag itself: B_N = any_fail | (error & fail_on_error).
-set functions {}
 proc and_or {cluster prefix a b keep sink pin} {
   global foe functions
   set first  [spare $cluster nand2 0]
@@ -434,8 +441,8 @@ foreach line $functions {
   puts $file "  $line"
 }
 puts $file "fail_on_error flop [$flop getName] at [place_of $flop]"
-puts $file "  CLK      [$leaf getName], a leaf of [$leaf_gate getName], [llength [sinks_of $leaf]] sinks with it, the others [um $leaf_cost] um away on average"
-puts $file "  D        [[[$flop findITerm D] getNet] getName]"
+puts $file "  CLK      [$leaf getName], a leaf of [$leaf_gate getName], [llength [sinks_of $leaf]] sinks with it, its buffer [um $leaf_cost] um away"
+puts $file "  D        [[[$flop findITerm D] getNet] getName], from [$data_buffer getName]"
 puts $file "  RESET_B  [$reset getName], [loads $reset] loads with it"
 puts $file "  SCE      [$enable getName], [loads $enable] loads with it"
 puts $file "  scan     $insertion"

@@ -35,9 +35,13 @@ set error_clusters {
 #   D of read_data[16] = NAND2(NAND2(control_read, fail_on_error), INV(1.1 D))
 set read_cluster   spare_4_3_1
 
-# The spare scan flop that holds CONTROL.fail_on_error, between the CONTROL
-# register's clock gates, write data bit 16 and the five NAND2 gates above.
-set flop_cluster   spare_4_4_1
+# The spare scan flop that holds CONTROL.fail_on_error: the one nearest the
+# buffers that drive the leaves of the CONTROL register's clock gates and
+# its reset net (about 70 um), so that its clock adds a short branch to one
+# leaf. Write data bit 16 comes 690 um to it through the spare buffer of
+# the cluster next to data_q[16], so that data_q[16]'s own net gains 40 um.
+set flop_cluster   spare_3_3_0
+set data_cluster   spare_4_5_0
 
 # The register and net names of the patched RTL's netlist
 set flop_name      u_core.u_spi.u_regs.fail_on_error

@@ -29,7 +29,7 @@ gds   = "$stage/final.gds"
 [frozen]
 start  = "build/ixworth_seq_eco/final.def"
 keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_4_4_1_flop_0"]
+except = ["spare_3_3_0_flop_0"]
 reason = "the spare scan flop that holds CONTROL.fail_on_error is a new sink of the tree, on a leaf of the CONTROL register's clock gate in place of its tie cell"
 
 # The change's own targets: no cell added, removed, resized or moved, and
