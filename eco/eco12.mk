@@ -191,6 +191,18 @@ $(BUILD_ECO12)/final.gds: $(BUILD_ECO12)/gds.sum
 
 .PHONY: eco12_edit eco12_route eco12_splice eco12_finish eco12_gds eco12
 
+# The edit's DEF routed with most tracks cut must stop the route stage's
+# overflow check.
+ECO12_BAD_ROUTE_DIR := $(BUILD_ECO12)/route_bad
+
+.PHONY: eco12_route_bad
+
+eco12_route_bad: $(BUILD_ECO12)/edit.odb
+	@mkdir -p $(ECO12_BAD_ROUTE_DIR)
+	! $(ECO12_ENV) REPORT_DIR=$(ECO12_BAD_ROUTE_DIR) \
+	  $(PNR) tests/cases/metal_route_overflow.tcl > $(ECO12_BAD_ROUTE_DIR)/route.log 2>&1
+	grep "metal_route_overflow: [0-9]* gcell edges over their adjusted capacity" $(ECO12_BAD_ROUTE_DIR)/route.log
+
 eco12_edit: $(BUILD_ECO12)/edit.odb
 eco12_route: $(BUILD_ECO12)/route_scratch.def
 eco12_splice: $(BUILD_ECO12)/route.odb

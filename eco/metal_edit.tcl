@@ -303,7 +303,9 @@ and_or $read_cluster eco12_read_control_16 $decode $foe [[$read_flop findITerm D
 # ----------------------------------------------------------------------------
 
 # The flop goes into one of the shortest chains, between two adjacent flops
-# of its own clock root, the pair nearest to it.
+# of its own clock root: after a flop on its own clock leaf where a shortest
+# chain has one, so that the shift path into it sees no skew, and else the
+# pair nearest to it.
 source $::env(CHAIN_LIST)
 set chain_ids [lsort -integer [array names scan_chain]]
 foreach chain $chain_ids {
@@ -334,15 +336,17 @@ foreach chain $chain_ids {
       continue
     }
     set cost [expr {[distance $flop_place [centre $before]] + [distance $flop_place [centre $after]]}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $chain $k]
+    set apart [expr {[[$before findITerm CLK] getNet] ne $leaf}]
+    if {$best eq "" || $apart < [lindex $best 3]
+        || ($apart == [lindex $best 3] && $cost < [lindex $best 0])} {
+      set best [list $cost $chain $k $apart]
     }
   }
 }
 if {$best eq ""} {
   error "metal: no pair of flops on clock root $root in the shortest chains"
 }
-lassign $best cost chain k
+lassign $best cost chain k apart
 set before [lindex $members($chain) [expr {$k - 1}]]
 set after  [lindex $members($chain) $k]
 if {[[$after findITerm SCD] getNet] ne [output_of $before]} {
@@ -351,8 +355,9 @@ if {[[$after findITerm SCD] getNet] ne [output_of $before]} {
 wire_input $flop  SCD [output_of $before]
 attach     $after SCD $foe
 set members($chain) [linsert $members($chain) $k $flop]
-set insertion [format "chain %d, after %s, before %s, %s um of scan wire" $chain \
-  [plain [$before getName]] [plain [$after getName]] [um $cost]]
+set insertion [format "chain %d, after %s (%s), before %s, %s um of scan wire" $chain \
+  [plain [$before getName]] [expr {$apart ? "another clock branch" : "the same leaf"}] \
+  [plain [$after getName]] [um $cost]]
 
 set file [open $out/scan_chains.tcl w]
 puts $file "# scan chains of the release 1.2 ECO, written by eco/metal_edit.tcl"

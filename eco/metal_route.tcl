@@ -97,20 +97,7 @@ set_routing_layers -signal $signal_layers
 foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
-# As in the flow's route stage, a gcell edge left over its adjusted
-# capacity stops the stage before detailed routing.
-set congestion $reports/metal_route_congestion.rpt
-file delete -force $congestion
-global_route -congestion_report_file $congestion -verbose
-if {[file exists $congestion]} {
-  set file [open $congestion]
-  set over [regexp -all {violation type:} [read $file]]
-  close $file
-  if {$over > 0} {
-    error "metal route: $over gcell edges over their adjusted capacity at global route ($congestion)"
-  }
-}
-puts "metal route: no gcell edge over its adjusted capacity"
+metal_global_route $reports/metal_route_congestion.rpt "metal route" -verbose
 
 set drc $reports/metal_route_drc.rpt
 detailed_route -output_drc $drc -droute_time_limit $route_time_limit -verbose 1
