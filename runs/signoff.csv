@@ -33,3 +33,20 @@ ixworth_seq_eco,setup_slack_ns,1.13166
 ixworth_seq_eco,synth_cells,17682
 ixworth_seq_eco,timed_endpoints,39196
 ixworth_seq_eco,wire_length_um,2.47113e+06
+ixworth_seq_eco12,bench_match_wait_cycles,5
+ixworth_seq_eco12,bench_power_from_ns,509569
+ixworth_seq_eco12,bench_power_to_ns,514140
+ixworth_seq_eco12,bench_vectors_per_group_cycle,1
+ixworth_seq_eco12,cell_area_um2,518029
+ixworth_seq_eco12,core_area_um2,5.2284e+06
+ixworth_seq_eco12,die_area_um2,9.09626e+06
+ixworth_seq_eco12,excepted_endpoints,2824
+ixworth_seq_eco12,exceptions,21
+ixworth_seq_eco12,hold_slack_ns,0.119165
+ixworth_seq_eco12,max_delays_ns,11.428
+ixworth_seq_eco12,period_ns,11.428
+ixworth_seq_eco12,power_mw,167.38
+ixworth_seq_eco12,setup_slack_ns,1.13166
+ixworth_seq_eco12,synth_cells,17662
+ixworth_seq_eco12,timed_endpoints,39204
+ixworth_seq_eco12,wire_length_um,2.47453e+06
