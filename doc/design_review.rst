@@ -300,12 +300,16 @@ metal-only ECO on the spare cells of the routed 1.1 die, was checked
 against the requirements, the 1.1 files and records, and the sign-off
 command's notes on frozen layouts and metal-only ECOs before the change was
 written. Findings P1 to P4 come from that check. Once the change was built,
-its cases were worked through on the built die (wire lengths from the used
-spares, setup, hold and slew on the new nets at the slow and fast corners,
-the new flop's clock, reset and scan link in shift, the frozen check's lines
-and what remains of the spares); findings W1 onward come from that reading.
-The following table gives each with its failing case, severity, fix and
-cover, in the terms of section 1.
+its cases were worked through on the built die, with timing one corner a
+session in every mode on the extracted layout: wire lengths from the used
+spares, setup, hold, slew and capacitance on the changed nets at the slow
+and fast corners, the new flop's clock, reset and scan link in shift, the
+DEF and the GDS's base layers against 1.1, the frozen check's lines and
+what remains of the spares. That reading ran three times: on the first
+build (commit ``501359e``), on the build with W1's fix (``ed5f4b1``) and on
+the build with W4's (``a2cef74``), which is the release layout; findings W1
+to W9 come from it. The following table gives each with its failing case,
+severity, fix and cover, in the terms of section 1.
 
 +------+------------------------------------+----------+------------------------------------+----------------------------+
 | ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by                 |
@@ -342,3 +346,82 @@ cover, in the terms of section 1.
 |      | every mark would leave the unused  |          | sets them all again after          |                            |
 |      | spares open to a later repair.     |          | routing.                           |                            |
 +------+------------------------------------+----------+------------------------------------+----------------------------+
+| W1   | The first build hung the register  | medium   | The edit takes the spare flop      | make clock_tree and the    |
+|      | in ``spare_4_4_1_flop_0``, 261 um  |          | nearest the leaf buffers           | review's second pass: the  |
+|      | from the buffer of its leaf, whose |          | (``spare_3_3_0``, 69 um) and the   | leaf's seven 1.1 sinks     |
+|      | whole wire was routed anew: the    |          | leaf whose buffer is nearest it    | clock 21 ps later at the   |
+|      | leaf's seven 1.1 sinks clocked 60  |          | (commit ``ed5f4b1``).              | slow corner with 0.118 ns  |
+|      | ps later with 0.171 ns of slew,    |          |                                    | of slew; insertion and     |
+|      | the flop became the latest sink    |          |                                    | skew as on 1.1             |
+|      | (insertion 2.466 ns, skew 0.395    |          |                                    | (``runs/eco_1_2.rst``)     |
+|      | ns) and the worst clock pin slew   |          |                                    |                            |
+|      | rose from 70.4 to 115.5 ps.        |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W2   | The first whole sign-off of the    | medium   | ``test=fail_pin`` runs             | sign-off design (12 runs)  |
+|      | 1.2 die failed its design check:   |          | ``test=fail_mask`` and then        | and the count in the       |
+|      | the 1.2 design description held 13 |          | ``test=fail_on_error`` in one run, | rewrite of the 1.2 design  |
+|      | bench runs, and a bench has twelve |          | in place of ``test=fail_mask``     | description                |
+|      | at most.                           |          | (commit ``6cb604b``).              |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W3   | ``fail_on_error`` is a star net of | low      | None: the net is within its limits | sign-off electrical        |
+|      | 971 um from a scan flop of drive   |          | with 7.6 ns of setup slack, and a  |                            |
+|      | 1 to seven loads (six gates and    |          | buffer to split it would take a    |                            |
+|      | the next flop's scan input), with  |          | spare that another change may      |                            |
+|      | 1.236 ns of slew at the slow       |          | need.                              |                            |
+|      | corner (limit 2.507) and 197.2 fF  |          |                                    |                            |
+|      | (limit 300).                       |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W4   | The new flop's hold margins were   | low      | Write data reaches the flop        | sign-off slack, and the    |
+|      | the thinnest of the change: 0.136  |          | through the spare buffer next to   | third reading at the fast  |
+|      | ns on D at the fast corner, and    |          | ``data_q[16]`` (``ed5f4b1``), and  | corner (0.349 ns on D,     |
+|      | 0.149 ns, then 0.125 ns after W1's |          | the flop follows ``fail_mask[0]``, | 0.285 ns on the scan       |
+|      | fix, on its scan input in shift    |          | a flop of its own leaf, in chain 1 | input, 0.520 ns on the     |
+|      | mode, where the chain's previous   |          | (``a2cef74``).                     | next flop's)               |
+|      | flop was on another gated branch.  |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W5   | The clock leaf and the reset net   | low      | None: 8 is the kit's limit and     | sign-off electrical        |
+|      | that the flop joins each reach 8   |          | both meet it. The edit takes only  | (fanout)                   |
+|      | loads, the kit's fanout limit.     |          | a net with fewer than 8 loads.     |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W6   | The route stage did not stop on a  | low      | The stage stops on any edge over   | make eco12_route_bad       |
+|      | gcell edge left over its adjusted  |          | its adjusted capacity, by a        | (stops on 2 edges with     |
+|      | capacity, as the flow's route      |          | procedure that a bad case with     | nine tenths of the tracks  |
+|      | stage does, and the check had not  |          | most tracks cut also calls         | cut)                       |
+|      | been seen to fail.                 |          | (``ed5f4b1``, ``a2cef74``).        |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W7   | Commit ``501359e`` said the frozen | low      | The records give each figure with  | ``runs/eco_1_2.rst``       |
+|      | check passed with the flop under   |          | the run that made it; the commits  |                            |
+|      | except before a run had it (the    |          | stand as written.                  |                            |
+|      | later whole run did), and          |          |                                    |                            |
+|      | ``ed5f4b1`` gave clock figures and |          |                                    |                            |
+|      | a wire length without their run    |          |                                    |                            |
+|      | (the 690 um was the distance       |          |                                    |                            |
+|      | between centres; the routed net is |          |                                    |                            |
+|      | 732 um).                           |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W8   | The changed nets are routed whole, | note     | None: the whole-die slack, clock   | sign-off slack and clocks  |
+|      | and their new wires couple to      |          | and electrical figures equal       |                            |
+|      | others: 2,121 nets outside the 44, |          | 1.1's.                             |                            |
+|      | 119 of them clock nets, gained up  |          |                                    |                            |
+|      | to 10.2 fF, which moves unrelated  |          |                                    |                            |
+|      | clock sinks by 1 to 5 ps.          |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W9   | The scan link from ``fail_mask[0]``| low      | None: the net stays within its     | sign-off slack and         |
+|      | runs 77 um beside the unchanged    |          | slew limit with 3.5 ns of setup    | electrical                 |
+|      | net ``_11209_``, whose load rises  |          | slack; the router has no spacing   |                            |
+|      | from 57.0 to 62.0 fF and slew from |          | rule to hold it off, and a longer  |                            |
+|      | 1.223 to 1.316 ns at the slow      |          | detour would cost the link's hold. |                            |
+|      | corner, its setup slack from 3.625 |          |                                    |                            |
+|      | to 3.525 ns.                       |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+
+No fault was found in the error term's function (the netlist proved equal
+to the 1.2 RTL's by sign-off equiv, ``test=fail_on_error`` passing inside
+``test=fail_pin`` on both netlists), in the timing of the changed paths
+(on the release layout, fail flop D +7.659 ns setup at the slow corner and
++0.390 ns hold at the fast one, ``read_data[16]`` +3.721 and +0.274 ns, the
+new flop's reset recovery and removal positive at both corners), in the
+base layers (every layer below Metal2 and Via1 XORs to nothing against
+1.1, and the DEF differs from 1.1 in the 44 changed nets alone, with the
+clock_root group's members listed in another order), or in the spares'
+marks (the 520 marks of 1.1 stand in the final database).

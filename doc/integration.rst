@@ -359,6 +359,16 @@ pad model and at which corner.
 10 Status
 =========
 
+Release 1.2 is the die of release 1.1 with ``CONTROL.fail_on_error`` of the
+interface specification (sections 3.7, 4.4, 7.4 and 9.2), made as a
+metal-only ECO on 17 of the spare cells of section 11. Its pads, pins,
+outline, supplies, clocks, board timing and base layers are those of 1.1,
+and no cell was added, removed, resized or moved. Its whole sign-off and
+project checks are recorded in ``runs/eco_1_2.rst`` and
+``runs/release_1_2.rst``, and its figures stand beside those of 1.0 and
+1.1 in the README. The hand-off views of 1.2 are written by ``make views
+CHECK_BUILD=build/ixworth_seq_eco12``, which ``make signoff`` runs.
+
 Release 1.1 is the die of release 1.0 with the fail mask of the interface
 specification (sections 4.4, 7.4 and 9.2) and the spare cells of section
 11, made as an ECO on the routed 1.0 die. Its pads, pins, outline, supplies,
@@ -378,7 +388,7 @@ reports, the reset check on the RTL and the synthesized netlist, the timing
 reports, the views, the gating share (92.4 %) and the BIST run with a stuck
 SRAM bit on the final netlist. The RTL is unchanged since its freeze at
 commit ``7d0dac9``. What was not run and the known weaknesses stand in the
-README, and ``signoff/pending`` lists no open item.
+README, and the open-items list lists no open item.
 
 11 Spare cells
 ==============
@@ -441,7 +451,7 @@ register lie. They are listed in the following table.
 |                  |                               | ``eco_fail_unmasked_0``                     |
 +------------------+-------------------------------+---------------------------------------------+
 | spare_3_3_0      | nand2_0, nand2_1, inv_0,      | error term of group 1, and the              |
-|                  | flop_0                        | ``fail_on_error`` register, in chain 6, on  |
+|                  | flop_0                        | ``fail_on_error`` register, in chain 1, on  |
 |                  |                               | a leaf of the CONTROL clock gate whose      |
 |                  |                               | buffer stands 69 um away                    |
 +------------------+-------------------------------+---------------------------------------------+

@@ -1015,9 +1015,8 @@ following table.
 |                       | OR ``fail_on_error`` on a CONTROL read in the same   |
 |                       | form                                                 |
 +-----------------------+------------------------------------------------------+
-| scan                  | the spare flop joins chain 6 between two flops of    |
-|                       | its clock root, so the chains hold 608 flops, two    |
-|                       | 609                                                  |
+| scan                  | the spare flop joins chain 1 after a flop of its own |
+|                       | clock leaf, so the chains hold 608 flops, two 609    |
 +-----------------------+------------------------------------------------------+
 | routing               | only the 44 nets whose pins changed are routed       |
 |                       | again; every other net keeps its 1.1 wires           |

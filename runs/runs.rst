@@ -102,9 +102,19 @@ capacity, and DRC is the router's marker count.
 | 04ccf44, clean checkout   |       |         |        |        |                |      |           |
 | (release_1_1)             |       |         |        |        |                |      |           |
 +---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| metal-only ECO of release | route | +1.132  | 0      | +0.119 | none           | 0    | 0.518     |
+| 1.2 on the 1.1 die, first |       |         |        |        |                |      |           |
+| build, commit 501359e     |       |         |        |        |                |      |           |
+| (eco_1_2, section 6)      |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| release 1.2, commit       | route | +1.132  | 0      | +0.119 | none           | 0    | 0.518     |
+| a2cef74, clean checkout   |       |         |        |        |                |      |           |
+| (eco_1_2, release_1_2)    |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
 
 The release 1.0 run is the one that ``make finish`` builds. Its placement
 is drawn in ``ixworth_seq_place.png``, its routed die in
 ``ixworth_seq_final.png`` and its global route congestion in
 ``ixworth_seq_congestion.png``. The ECO run is the one that ``make eco``
-builds on it, drawn in ``ixworth_seq_eco.png``.
+builds on it, drawn in ``ixworth_seq_eco.png``, and the 1.2 run the one
+that ``make eco12`` builds on that, drawn in ``ixworth_seq_eco12.png``.
