@@ -119,8 +119,18 @@ among its passes::
 3 Continuous integration
 ========================
 
-``.ci/run`` with an empty ``HOME`` runs in a clean clone of the commit
-that adds this record; its result is added below when it ends.
+``.ci/run`` with an empty ``HOME`` passed in a clean clone of commit
+``9eaca86``, which first held this record, and whose checks the later
+commits do not touch::
+
+  14 passed, 0 failed
+
+in 576 s. The three new targets against 1.1 are ``signoff_function_eco12``
+(the sign-off command's lock, design, bench, coverage and mutant checks on
+the 1.2 sources) and ``eco12_bench`` with ``eco12_bench_bad``. A first
+clone of the same commit failed 13 of 14 targets, since a run that had
+been stopped still wrote into the folder of its clone, which had been laid
+anew under the same name; that result is not the checks'.
 
 4 Not run
 =========
