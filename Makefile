@@ -19,6 +19,10 @@ SDC_BIST    ?= constraints/bist.sdc
 SDC_ALL     := $(sort $(wildcard $(dir $(SDC_FUNC))*.sdc))
 FLOW_DIR    ?= flow
 RUNS        := runs
+# Settings of a speed grade, read after flow/settings.tcl; none for the
+# 87.5 MHz die. IMAGE_NAME names the grade's pictures in runs/.
+FLOW_GRADE  ?=
+IMAGE_NAME  ?= $(TOP)
 
 # The project checks read the build that they check through these, so that
 # they run on the 1.0 die and on the ECO die alike. CHECK_OUT holds their
@@ -42,7 +46,7 @@ PDK_ROOT    ?= /opt/pdk
 FLOW_HOME   ?= /opt/orfs/flow
 VIEWER      ?= openroad -threads 4
 
-export TOP PDK_ROOT FLOW_HOME FLOW_DIR PNR_HOOK PLACER_OPTIONS
+export TOP PDK_ROOT FLOW_HOME FLOW_DIR FLOW_GRADE PNR_HOOK PLACER_OPTIONS
 export STAGE_DIR := $(BUILD)
 
 # ----------------------------------------------------------------------------
@@ -70,7 +74,7 @@ endef
 FORCE:
 .PHONY: FORCE all synth floorplan global place cts route eco finish gds image check ci clean
 
-FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/load.tcl tools/tools.mk $(PNR_HOOK)
+FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/load.tcl tools/tools.mk $(PNR_HOOK) $(FLOW_GRADE)
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC_ALL) tools/synth.tcl $(FLOW_COMMON) \
                     $(addprefix $(FLOW_DIR)/,netlist.tcl report_gating.tcl)
@@ -82,7 +86,7 @@ GLOBAL_INPUTS    := $(BUILD)/floorplan.odb $(SDC_ALL) $(FLOW_COMMON) \
 PLACE_INPUTS     := $(BUILD)/global.odb $(SDC_ALL) $(FLOW_COMMON) \
                     $(addprefix $(FLOW_DIR)/,place.tcl report_place.tcl report_mode.tcl)
 CTS_INPUTS       := $(BUILD)/place.odb $(SDC_ALL) $(FLOW_COMMON) \
-                    $(addprefix $(FLOW_DIR)/,cts.tcl report_clock.tcl report_timing.tcl)
+                    $(addprefix $(FLOW_DIR)/,cts.tcl sram_lead.tcl spares.tcl report_clock.tcl report_timing.tcl)
 ROUTE_INPUTS     := $(BUILD)/cts.odb $(SDC_ALL) $(FLOW_COMMON) \
                     $(addprefix $(FLOW_DIR)/,route.tcl report_timing.tcl)
 ECO_INPUTS       := $(BUILD)/route.odb $(SDC_ALL) $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl
@@ -123,7 +127,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
-finish: $(BUILD)/final.odb $(BUILD)/final.gds $(RUNS)/$(TOP)_final.png $(RUNS)/$(TOP)_congestion.png
+finish: $(BUILD)/final.odb $(BUILD)/final.gds $(RUNS)/$(IMAGE_NAME)_final.png $(RUNS)/$(IMAGE_NAME)_congestion.png
 gds: $(BUILD)/final.gds
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
@@ -183,11 +187,11 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 
 # The congestion markers are drawn only with the viewer's window, which runs
 # off screen.
-$(RUNS)/$(TOP)_final.png: $(BUILD)/final.odb $(FLOW_DIR)/image_route.tcl
+$(RUNS)/$(IMAGE_NAME)_final.png: $(BUILD)/final.odb $(FLOW_DIR)/image_route.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$@ \
 	  $(VIEWER) -no_init -exit $(FLOW_DIR)/image_route.tcl > $(BUILD)/logs/image_final.log 2>&1
 
-$(RUNS)/$(TOP)_congestion.png: $(BUILD)/route.odb $(FLOW_DIR)/image_route.tcl
+$(RUNS)/$(IMAGE_NAME)_congestion.png: $(BUILD)/route.odb $(FLOW_DIR)/image_route.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/route_global.def \
 	  IMAGE_MARKERS=$(BUILD)/reports/route_congestion.rpt IMAGE_PNG=$@ \
 	  $(VIEWER) -gui -no_init -exit $(FLOW_DIR)/image_route.tcl > $(BUILD)/logs/image_congestion.log 2>&1
@@ -198,13 +202,16 @@ include eco/eco.mk
 # Release 1.2, a metal-only ECO on the routed die of release 1.1
 include eco/eco12.mk
 
+# Release 2.0, the 100 MHz grade of the 1.2 function, laid out anew
+include flow/grade_100.mk
+
 # ----------------------------------------------------------------------------
 # Picture and checks
 # ----------------------------------------------------------------------------
 
-image: $(RUNS)/$(TOP)_place.png
+image: $(RUNS)/$(IMAGE_NAME)_place.png
 
-$(RUNS)/$(TOP)_place.png: $(BUILD)/place.odb $(FLOW_DIR)/image.tcl
+$(RUNS)/$(IMAGE_NAME)_place.png: $(BUILD)/place.odb $(FLOW_DIR)/image.tcl
 	@mkdir -p $(RUNS)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place.def IMAGE_PNG=$@ \
 	  $(VIEWER) -no_init -exit $(FLOW_DIR)/image.tcl > $(BUILD)/logs/image.log 2>&1

@@ -208,6 +208,20 @@ set_timing_derate -late  [expr {1.0 + $ocv_derate}]
 read_repair_modes
 
 # ----------------------------------------------------------------------------
+# Scheduled SRAM clock latency
+# ----------------------------------------------------------------------------
+
+# A grade may clock SRAMs earlier than the registers that take their read
+# data (sram_lead, the lead X in ns at the slow corner). Each such SRAM's
+# clock pins leave their leaf and hang, through a buffer beside them, on the
+# deepest net of their own tree path that is early enough, with delay cells
+# in front of that buffer until they lead the mean clock of the registers
+# by X within the tolerance.
+if {[info exists sram_lead]} {
+  source $::env(FLOW_DIR)/sram_lead.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 
@@ -272,6 +286,16 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A grade may carry spare cell clusters for later metal-only changes.
+if {[info exists spare_mix]} {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
 detailed_placement
 check_placement
 estimate_parasitics -placement

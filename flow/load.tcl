@@ -6,6 +6,10 @@
 # sources this file.
 
 source $::env(FLOW_DIR)/settings.tcl
+# a speed grade's settings over those of the 87.5 MHz die
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $::env(FLOW_GRADE)
+}
 set_thread_count $threads
 # router settings
 if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {

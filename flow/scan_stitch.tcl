@@ -209,6 +209,52 @@ foreach side_flops [list $west $east] {
   incr side
 }
 
+# A chain takes each branch's flops in one segment, which must not end on
+# a synchronizer's first stage. Where all of a chain's flops of one branch
+# are such stages, one of them changes chains with the nearest flop of the
+# same branch that may end a segment, taken from a chain that keeps another
+# such flop of that branch. The chains keep their lengths.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set own {}
+  foreach inst $members($chain) {
+    dict lappend own $branch($inst) $inst
+  }
+  dict for {name insts} $own {
+    if {[llength [lmap inst $insts {expr {$synchronizer($inst) ? [continue] : $inst}}]] > 0} {
+      continue
+    }
+    set best ""
+    for {set other 0} {$other < $scan_chains} {incr other} {
+      if {$other == $chain} {
+        continue
+      }
+      set candidates [lmap inst $members($other) {
+        expr {$branch($inst) eq $name && !$synchronizer($inst) ? $inst : [continue]}
+      }]
+      if {[llength $candidates] < 2} {
+        continue
+      }
+      foreach candidate $candidates {
+        foreach inst $insts {
+          set d [distance $where($candidate) $where($inst)]
+          if {$best eq "" || $d < [lindex $best 0]} {
+            set best [list $d $other $candidate $inst]
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best d other candidate inst
+    set members($chain) [lreplace $members($chain) [lsearch -exact $members($chain) $inst] \
+      [lsearch -exact $members($chain) $inst] $candidate]
+    set members($other) [lreplace $members($other) [lsearch -exact $members($other) $candidate] \
+      [lsearch -exact $members($other) $candidate] $inst]
+    puts "scan_stitch: chain $chain takes [$candidate getName] from chain $other for [$inst getName]"
+  }
+}
+
 # Walk each chain from its pad, nearest flop first, one branch at a time.
 # A lockup latch on the launching clock will join two branches.
 # The result is a list of branch segments. No scan link joins two side

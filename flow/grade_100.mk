@@ -1,0 +1,111 @@
+# ============================================================================
+# grade_100.mk    release 2.0: the 100 MHz grade of the 1.2 function
+# ============================================================================
+#
+# Included by the Makefile after eco12.mk. The grade is laid out anew by the
+# same stages as the 1.0 die, in a build folder of its own: each target here
+# runs the Makefile again with the grade's sources, constraints, settings
+# and folders, so that the 1.0, 1.1 and 1.2 builds stay as make built them.
+
+BUILD_100       ?= build/$(TOP)_100
+SRC_100         := $(BUILD_100)/src
+SDC_100         := constraints/grade_100
+CHECK_OUT_100   := build/grade_100
+SIGNOFF_100     := signoff/$(TOP)_100.toml
+
+# The 1.2 RTL as make patched it, copied into the grade's folder
+RTL_FILES_100    = $(patsubst $(RTL_DIR)/%,$(SRC_100)/$(RTL_DIR)/%,$(RTL_FILES))
+
+GRADE_100_VARS  := BUILD=$(BUILD_100) RTL_DIR=$(SRC_100)/$(RTL_DIR) \
+                   SDC_FUNC=$(SDC_100)/func.sdc SDC_BIST=$(SDC_100)/bist.sdc \
+                   SDC_CAPTURE=$(SDC_100)/capture.sdc FLOW_GRADE=$(FLOW_DIR)/settings_100.tcl \
+                   IMAGE_NAME=$(TOP)_100 CHECK_OUT=$(CHECK_OUT_100) CHECK_CONFIG=$(SIGNOFF_100) \
+                   SIGNOFF_CONFIG=$(SIGNOFF_100) SIGNOFF_OUT=build/signoff/grade_100 \
+                   EQUIV_DIR=build/equiv_100/proof CONGESTION_DIR=build/congestion_100 \
+                   BENCH_PERIOD=10.0
+
+grade_100_make   = $(MAKE) --no-print-directory $(GRADE_100_VARS)
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# The 1.2 patched RTL, model and bench, with a design description whose
+# clocks run at 10.0 ns, so that each bench run gets +period_ns=10.0 and the
+# activity, the power window and the FIGURE lines are at 100 MHz. The runs
+# are those of release 1.2, and its constraint file is the grade's.
+GRADE_100_SRC_INPUTS := $(ECO12_SRC_INPUTS) $(FLOW_DIR)/grade_100.mk
+
+$(BUILD_100)/src.sum: $(ECO12_SRC)/design.json FORCE
+	$(call sum_inputs,$(GRADE_100_SRC_INPUTS))
+
+$(SRC_100)/design.json: $(BUILD_100)/src.sum
+	rm -rf $(SRC_100)
+	mkdir -p $(SRC_100)
+	cp -r $(ECO12_SRC)/$(RTL_DIR) $(ECO12_SRC)/model $(ECO12_SRC)/tb $(SRC_100)/
+	sed -E -e 's#"$(ECO12_SRC)/#"$(SRC_100)/#' \
+	  -e 's#"(period_ns|target_ns)": 11\.428#"\1": 10.0#' \
+	  -e 's#"constraints/func\.sdc"#"$(SDC_100)/func.sdc"#' $(ECO12_SRC)/design.json > $@
+	! grep -q '"$(ECO12_SRC)/\|11\.428\|"constraints/func\.sdc"' $@
+	test $$(grep -c '"period_ns": 10\.0' $@) -eq 3
+	grep -q '"$(SDC_100)/func.sdc"' $@
+	cmp -s <(grep '"+test=' $@) <(grep '"+test=' $(ECO12_SRC)/design.json)
+
+.PHONY: grade_100_src
+
+grade_100_src: $(SRC_100)/design.json
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+GRADE_100_STAGES := synth floorplan global place cts route eco finish gds image
+
+.PHONY: $(addprefix grade_100_,$(GRADE_100_STAGES)) grade_100
+
+$(addprefix grade_100_,$(GRADE_100_STAGES)): grade_100_%: grade_100_src
+	$(grade_100_make) $*
+
+grade_100: grade_100_src
+	$(grade_100_make) finish image
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: grade_100_ci grade_100_early grade_100_equiv grade_100_checks signoff_function_100 \
+        signoff_2_0 drc_extra_100
+
+# The flow through global placement with the floorplan and constraint
+# checks, and the grade's early sign-off run and equivalence proof.
+grade_100_ci: grade_100_src
+	$(grade_100_make) ci
+
+grade_100_early: grade_100_src
+	$(grade_100_make) signoff_early
+
+grade_100_equiv: grade_100_src
+	$(grade_100_make) equiv
+
+# Function checks on the grade's sources and bench runs at 10.0 ns
+signoff_function_100: grade_100_src
+	signoff run $(SIGNOFF_100) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_100
+
+# Every project check on the grade's final layout
+grade_100_checks: grade_100
+	status=0; \
+	$(grade_100_make) -k $(PROJECT_CHECKS) || status=1; \
+	$(grade_100_make) gating_share GATING_NETLIST=$(CHECK_OUT_100)/scan/netlist.v || status=1; \
+	$(grade_100_make) bench_probes_netlist PROBE_NETLIST=$(CHECK_OUT_100)/scan/netlist.v || status=1; \
+	exit $$status
+
+# The grade's sign-off and its project checks
+signoff_2_0: grade_100
+	status=0; \
+	signoff run $(SIGNOFF_100) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/grade_100 || status=1; \
+	$(MAKE) --no-print-directory grade_100_checks || status=1; \
+	exit $$status
+
+# The kit's extra DRC rules on the grade's die, in a run of their own
+drc_extra_100: grade_100
+	$(grade_100_make) drc_extra

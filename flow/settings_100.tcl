@@ -1,0 +1,63 @@
+# ============================================================================
+# settings_100.tcl    layout settings of the 100 MHz grade
+# ============================================================================
+#
+# Read after settings.tcl when the grade is built (FLOW_GRADE). The die,
+# core, pad ring, pins and pin order are those of the 87.5 MHz die, and
+# only what the 10.0 ns period asks for is set again here.
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The vector SRAM's read (clock to output 9.05 ns at the slow corner, 9.50
+# with the derate) leaves no room for line_raw's setup in 10.0 ns, so the
+# SRAMs are clocked X = sram_lead ahead of the mean clock of the registers
+# that take their read data: at least 0.31 ns with no margin and 0.42 ns
+# with 0.1 ns of it, as the specification derives (doc/spec.rst, section
+# 14). The target is 0.44 ns, so that the tolerance keeps 0.42 ns. The
+# lead buffer hangs on the deepest tree net early enough for a buffer and
+# its wire (sram_lead_allowance), and buffers or delay cells in front of it
+# (sram_lead_steps, each the one nearest to the target) set the lead. The lead
+# counts against the 0.6 ns skew target, so the registers' clock gates
+# are delayed first until their mean stands sram_lead_spread ahead of the
+# latest other sink: the skew is then about X plus that spread.
+set sram_lead_cells     *u_mem_vector.u_sram
+set sram_lead_pins      {A_CLK A_BIST_CLK}
+set sram_lead_data      A_DOUT*
+set sram_lead           0.44
+set sram_lead_tolerance 0.02
+set sram_lead_allowance 0.15
+set sram_lead_buffer    sg13g2_buf_8
+set sram_lead_steps {
+  sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+}
+set sram_lead_spread    0.08
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The grade carries the spare capacity that the release 1.1 change gave the
+# 87.5 MHz die, for a later metal-only change: 28 clusters spread over an
+# 8 by 8 grid of tiles by their logic cells, each of the mix below (about
+# 1 % of the cells), inputs tied low and marked dont_touch. They are placed
+# once the tree and its repairs are in, so that no flop of theirs joins the
+# tree, with every other cell held.
+set spare_tiles          8
+set spare_min_cells      60
+set spare_clusters       28
+set spare_displacement   {400 60}
+#   kind    master              count in a cluster
+set spare_mix {
+  nand2   sg13g2_nand2_1      2
+  nor2    sg13g2_nor2_1       2
+  inv     sg13g2_inv_1        1
+  mux2    sg13g2_mux2_1       1
+  buf     sg13g2_buf_1        1
+  flop    sg13g2_sdfrbpq_1    1
+}
+set spare_tie_master     sg13g2_tielo
+set spare_tie_fanout     6
