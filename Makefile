@@ -86,7 +86,7 @@ GLOBAL_INPUTS    := $(BUILD)/floorplan.odb $(SDC_ALL) $(FLOW_COMMON) \
 PLACE_INPUTS     := $(BUILD)/global.odb $(SDC_ALL) $(FLOW_COMMON) \
                     $(addprefix $(FLOW_DIR)/,place.tcl report_place.tcl report_mode.tcl)
 CTS_INPUTS       := $(BUILD)/place.odb $(SDC_ALL) $(FLOW_COMMON) \
-                    $(addprefix $(FLOW_DIR)/,cts.tcl sram_lead.tcl spares.tcl report_clock.tcl report_timing.tcl)
+                    $(addprefix $(FLOW_DIR)/,cts.tcl sram_lead.tcl scan_in_hold.tcl spares.tcl report_clock.tcl report_timing.tcl)
 ROUTE_INPUTS     := $(BUILD)/cts.odb $(SDC_ALL) $(FLOW_COMMON) \
                     $(addprefix $(FLOW_DIR)/,route.tcl report_timing.tcl)
 ECO_INPUTS       := $(BUILD)/route.odb $(SDC_ALL) $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl

@@ -221,6 +221,12 @@ if {[info exists sram_lead]} {
   source $::env(FLOW_DIR)/sram_lead.tcl
 }
 
+# A grade may meet the shift hold of the scan-in paths ahead of hold repair,
+# with delay cells on each first SCD branch alone.
+if {[info exists scan_in_hold]} {
+  source $::env(FLOW_DIR)/scan_in_hold.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------

@@ -255,12 +255,45 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 }
 
+# A grade may open each chain with the flop that captures its scan-in pad,
+# so that the path from the sample pin to the first SCD pin stays inside
+# that flop's own clock. The flop changes chains, where it must, with the
+# flop of this chain nearest to it.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set head_flop($chain) ""
+  if {![info exists scan_head_capture] || !$scan_head_capture} {
+    continue
+  }
+  set capture [lmap inst $flops {expr {[data_source $inst] eq $in_pad($chain) ? $inst : [continue]}}]
+  if {[llength $capture] != 1} {
+    error "scan-in pad [$in_pad($chain) getName] feeds [llength $capture] flops, not one"
+  }
+  set capture [lindex $capture 0]
+  if {$capture ni $members($chain)} {
+    for {set other 0} {$capture ni $members($other)} {incr other} {}
+    set best ""
+    foreach inst $members($chain) {
+      set d [distance $where($capture) $where($inst)]
+      if {!$first_stage($inst) && ($best eq "" || $d < [lindex $best 0])} {
+        set best [list $d $inst]
+      }
+    }
+    set given [lindex $best 1]
+    set members($chain) [lreplace $members($chain) [lsearch -exact $members($chain) $given] \
+      [lsearch -exact $members($chain) $given] $capture]
+    set members($other) [lreplace $members($other) [lsearch -exact $members($other) $capture] \
+      [lsearch -exact $members($other) $capture] $given]
+    puts "scan_stitch: chain $chain takes [$capture getName] from chain $other for [$given getName]"
+  }
+  set head_flop($chain) $capture
+}
+
 # Walk each chain from its pad, nearest flop first, one branch at a time.
 # A lockup latch on the launching clock will join two branches.
 # The result is a list of branch segments. No scan link joins two side
 # clocks (the returned clocks, the SPI clock), whose crossing no functional
 # path has and the constraints leave unbounded.
-proc walk {flops position} {
+proc walk {flops position {first ""}} {
   upvar #0 branch branch where where domain domain
   foreach inst $flops {
     lappend pending($branch($inst)) $inst
@@ -286,6 +319,12 @@ proc walk {flops position} {
           set next_branch $name
         }
       }
+    }
+    # a given first flop opens the chain
+    if {$first ne ""} {
+      set next_branch $branch($first)
+      set position $where($first)
+      set first ""
     }
     set current $domain($next_branch)
     set left $pending($next_branch)
@@ -411,7 +450,8 @@ set report   {}
 set lockups  0
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set order [concat {*}[segment_ends [separate_sides [chain_end [walk $members($chain) $start($chain)]]]]]
+  set order [concat {*}[segment_ends [separate_sides [chain_end \
+    [walk $members($chain) $start($chain) $head_flop($chain)]]]]]
 
   # Stitch
   set scan_net   [[$in_pad($chain) findITerm p2c] getNet]

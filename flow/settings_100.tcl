@@ -61,3 +61,53 @@ set spare_mix {
 }
 set spare_tie_master     sg13g2_tielo
 set spare_tie_fanout     6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Each chain opens with the flop that captures its scan-in pad, so that the
+# scan-in path, false in func and bist, lies inside that flop's returned
+# clock and crosses to no other. Its shift hold is met ahead of hold repair
+# with delay cells in front of the SCD pin alone, which leaves the capture
+# flop's D pin on the bare pad net.
+set scan_head_capture    1
+set scan_in_hold         1
+set scan_in_ports        {sample_g*}
+set scan_in_hold_scene   shift_fast
+set scan_in_hold_cell    sg13g2_dlygate4sd3_1
+set scan_in_hold_cells   12
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# At 60 % the centre of the core, where the four groups and the SPI port
+# meet, left one upright gcell edge one track over its adjusted capacity at
+# global route, at x = 1550 um, under a TopMetal1 strap whose via stacks to
+# the rails leave that gcell 4 tracks. Spreading the cells to 55 % left the
+# same column over. The cells under each upright strap are held to 30 % in
+# the band between the vector SRAM rows and their halos, where the logic
+# lies and no cell is fixed.
+#                        x0      y0       x1       y1
+set strap_window         {484.80 1030.00  2531.00  1982.00}
+set strap_layer          TopMetal1
+set strap_margin         1.0
+set strap_density        30
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Over the SRAMs TopMetal1 is the only upright layer, and its 15 % cut left
+# one track a gcell there: two nets of setup repair's buffers, 780 um long
+# over the group 0 and 1 fail-log SRAMs, then left three gcell edges one
+# track over at global route. TopMetal1 keeps all its tracks.
+#   layer       share cut
+set route_adjustments {
+  Metal2        0.65
+  Metal3        0.50
+  Metal4        0.15
+  Metal5        0.15
+  TopMetal1     0.00
+}

@@ -55,18 +55,20 @@ set_input_delay -clock rclk_w -min 0.0 $west_sample
 set_input_delay -clock rclk_e -max 5.1 $east_sample
 set_input_delay -clock rclk_e -min 0.0 $east_sample
 
-# Each of the eight scan chains starts at a sample pad: the pad's core pin
-# reaches the D pin of its capture flop and, through the delay cells that
-# hold shift's scan-in paths, the SCD pin of the chain's first flop. With
-# scan_en held at 0, as above, no scan flop takes SCD, so the paths from
-# the sample pins to SCD pins capture nothing in this mode and are false.
-# Every SCE pin of those flops is driven from the scan_en pin through
-# buffers alone (scripts/scan_in_proof.tcl shows it on the layout), so no
-# other net can make them take SCD. The capture flops' D pins keep their
-# timing. Before the scan flops are swapped in there are no SCD pins.
-set scan_in_pins [get_pins -quiet */SCD]
+# Each of the eight scan chains opens at a sample pad with the flop that
+# captures that pad: the pad's core pin reaches the flop's D pin and,
+# through the delay cells that hold shift's scan-in path, its SCD pin, both
+# inside the returned clock. With scan_en held at 0, as above, no scan flop
+# takes SCD, so the paths from the sample pins to SCD pins capture nothing
+# in this mode and are false. The SCE pins of those flops are driven from
+# the scan_en pin through buffers and pairs of inverters alone, so no other
+# net can make them take SCD (scripts/scan_in_proof.tcl shows both on the
+# layout). The D pins keep their timing, and the sample pins stay inputs
+# timed against their returned clocks. Before the scan flops are swapped in
+# there are no SCD pins.
+set scan_in_pins [get_pins -quiet {u_core.u_sample_?.capture_q*/SCD}]
 if {[llength $scan_in_pins] > 0} {
-  set_false_path -from [get_ports {sample_g*}] -to $scan_in_pins
+  set_false_path -through [get_pins {u_pad_sample_g*.u_cell/p2c}] -to $scan_in_pins
 }
 
 # ----------------------------------------------------------------------------
