@@ -33,8 +33,16 @@ grade_100_make   = $(MAKE) --no-print-directory $(GRADE_100_VARS)
 # The 1.2 patched RTL, model and bench, with a design description whose
 # clocks run at 10.0 ns, so that each bench run gets +period_ns=10.0 and the
 # activity, the power window and the FIGURE lines are at 100 MHz. The runs
-# are those of release 1.2, and its constraint file is the grade's.
-GRADE_100_SRC_INPUTS := $(ECO12_SRC_INPUTS) $(FLOW_DIR)/grade_100.mk
+# are those of release 1.2, and its constraint file is the grade's. The
+# bench's fail_mask and fail_on_error tests count in clk cycles the runs
+# that SPI frames (4.14 us at 25 MHz) must fit in or span, and end frames
+# at fixed offsets into the clk cycle, up to 10.9 ns. At 10.0 ns a frame no
+# longer fits and the last offset lies in the next cycle, so the locked
+# bench fails test=fail_pin there on its own placing checks. The grade's
+# copy keeps those runs and offsets at their 11.428 ns length in time
+# (eco/tb_2_0.patch).
+GRADE_100_PATCHES    := $(ECO_DIR)/tb_2_0.patch
+GRADE_100_SRC_INPUTS := $(ECO12_SRC_INPUTS) $(GRADE_100_PATCHES) $(FLOW_DIR)/grade_100.mk
 
 $(BUILD_100)/src.sum: $(ECO12_SRC)/design.json FORCE
 	$(call sum_inputs,$(GRADE_100_SRC_INPUTS))
@@ -43,6 +51,7 @@ $(SRC_100)/design.json: $(BUILD_100)/src.sum
 	rm -rf $(SRC_100)
 	mkdir -p $(SRC_100)
 	cp -r $(ECO12_SRC)/$(RTL_DIR) $(ECO12_SRC)/model $(ECO12_SRC)/tb $(SRC_100)/
+	for patch in $(GRADE_100_PATCHES); do patch -s -p1 -d $(SRC_100) < $$patch; done
 	sed -E -e 's#"$(ECO12_SRC)/#"$(SRC_100)/#' \
 	  -e 's#"(period_ns|target_ns)": 11\.428#"\1": 10.0#' \
 	  -e 's#"constraints/func\.sdc"#"$(SDC_100)/func.sdc"#' $(ECO12_SRC)/design.json > $@
@@ -51,9 +60,23 @@ $(SRC_100)/design.json: $(BUILD_100)/src.sum
 	grep -q '"$(SDC_100)/func.sdc"' $@
 	cmp -s <(grep '"+test=' $@) <(grep '"+test=' $(ECO12_SRC)/design.json)
 
-.PHONY: grade_100_src
+.PHONY: grade_100_src grade_100_bench_locked
 
 grade_100_src: $(SRC_100)/design.json
+
+# The 1.2 bench as locked must fail test=fail_pin at 10.0 ns, on the placing
+# check that the grade's copy mends, and pass it with the copy.
+GRADE_100_BENCH_DIR := $(BUILD_100)/bench_locked
+
+grade_100_bench_locked: grade_100_src eco12_src
+	@mkdir -p $(GRADE_100_BENCH_DIR)
+	! $(call sim_bench,ixworth_tb,$(RESET_MODELS),$(ECO12_RTL_FILES) $(ECO12_BENCH_FILES),1) \
+	  +test=fail_pin +period_ns=10.0 > $(GRADE_100_BENCH_DIR)/locked.log 2>&1
+	grep "^BENCH FAIL the fail_mask frame ended after edge [0-9]*, placed after edge [0-9]*" \
+	  $(GRADE_100_BENCH_DIR)/locked.log
+	$(call sim_bench,ixworth_tb,$(RESET_MODELS),$(RTL_FILES_100) $(addprefix $(SRC_100)/,$(BENCH_SOURCES)),1) \
+	  +test=fail_pin +period_ns=10.0 > $(GRADE_100_BENCH_DIR)/grade.log 2>&1
+	tail -1 $(GRADE_100_BENCH_DIR)/grade.log | grep "^BENCH PASS"
 
 # ----------------------------------------------------------------------------
 # Layout
