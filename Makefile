@@ -37,8 +37,13 @@ CHECK_CHAINS = $(CHECK_BUILD)/reports/scan_chains.txt
 CHECK_RTL   ?= $(RTL_FILES)
 CHECK_CONFIG ?= signoff/$(TOP).toml
 
+# The clock period in ns of the project's own bench runs (power and probe
+# runs); empty leaves the bench's own, 11.428 ns.
+BENCH_PERIOD ?=
+
 # Project checks whose rules are kept with their scripts
 include scripts/scan_shift/scan_shift.mk
+include scripts/scan_in_proof/scan_in_proof.mk
 include scripts/power_ratio/power_ratio.mk
 include scripts/power_report/power_report.mk
 
@@ -335,7 +340,8 @@ PROBE_NETLIST   ?= $(BUILD)/synth.v
 PROBE_BAD_RTL    = $(patsubst $(RTL_DIR)/%,$(CHECKS)/probes_bad/$(1)/$(RTL_DIR)/%,$(RTL_FILES))
 
 # $(call probe_run,SOURCES,TEST,LOG)
-probe_run       = $(call sim_bench,ixworth_tb,$(RESET_MODELS),$(1) $(PROBE_BENCH),1) +test=$(2) > $(3) 2>&1
+probe_run       = $(call sim_bench,ixworth_tb,$(RESET_MODELS),$(1) $(PROBE_BENCH),1) +test=$(2) \
+                  $(if $(BENCH_PERIOD),+period_ns=$(BENCH_PERIOD)) > $(3) 2>&1
 
 .PHONY: bench_probes bench_probes_netlist bench_probes_bad
 
@@ -400,24 +406,32 @@ gating_share_bad:
 # ----------------------------------------------------------------------------
 
 CLOCK_DIR       ?= $(CHECK_OUT)/clocks
+# SRAMs whose clock a grade's settings schedule ahead (sram_lead_cells)
+CLOCK_LEAD_CELLS ?=
 
 .PHONY: clock_tree clock_tree_bad
 
 # Insertion from the clk pad and skew over every register and SRAM clock
-# pin, at the slow corner with the extracted parasitics.
+# pin, at the slow corner with the extracted parasitics, and the lead of
+# the SRAM clocks that CLOCK_LEAD_CELLS names, at the slow and fast corners.
 clock_tree: $(CHECK_LAYOUT)
 	@mkdir -p $(CLOCK_DIR)
-	DESIGN_IN=$(CHECK_LAYOUT) CLOCK_SPEF=$(CHECK_SPEF) STAGE_DIR=$(CHECK_BUILD) \
+	DESIGN_IN=$(CHECK_LAYOUT) CLOCK_SPEF=$(CHECK_SPEF) CLOCK_SDC=$(SDC_FUNC) \
+	  CLOCK_LEAD_CELLS='$(CLOCK_LEAD_CELLS)' STAGE_DIR=$(CHECK_BUILD) \
 	  $(PNR) scripts/clock_tree.tcl | tee $(CLOCK_DIR)/clock_tree.txt
 
-# One SRAM clock pin sent on a detour must fail both limits.
+# One SRAM clock pin sent on a detour must fail both limits, and a lead
+# pattern that names no SRAM must stop the check.
 clock_tree_bad: $(BUILD)/cts.odb
 	@mkdir -p $(CLOCK_DIR)/bad
 	DESIGN_IN=$(BUILD)/cts.odb DESIGN_OUT=$(CLOCK_DIR)/bad/cts_sram_detour \
 	  $(PNR) tests/cases/clock_sram_detour.tcl > $(CLOCK_DIR)/bad/detour.log 2>&1
-	! DESIGN_IN=$(CLOCK_DIR)/bad/cts_sram_detour.odb STAGE_DIR=$(BUILD) \
+	! DESIGN_IN=$(CLOCK_DIR)/bad/cts_sram_detour.odb CLOCK_SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD) \
 	  $(PNR) scripts/clock_tree.tcl > $(CLOCK_DIR)/bad/clock_tree.txt 2>&1
 	grep "CLOCK TREE FAIL" $(CLOCK_DIR)/bad/clock_tree.txt
+	! DESIGN_IN=$(CLOCK_DIR)/bad/cts_sram_detour.odb CLOCK_SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD) \
+	  CLOCK_LEAD_CELLS='*u_mem_none' $(PNR) scripts/clock_tree.tcl > $(CLOCK_DIR)/bad/no_lead.txt 2>&1
+	grep "^CLOCK TREE FAIL: cannot measure, no SRAM matches" $(CLOCK_DIR)/bad/no_lead.txt
 
 # ----------------------------------------------------------------------------
 # Capture cycle timing
@@ -516,7 +530,8 @@ timing_reports: $(TIMING_LAYOUT) $(TIMING_SPEF)
 
 # A functional period of 9 ns, shorter than the vector SRAM's read, must
 # fail on that path, a corner without a report must fail, and so must a
-# figure that cannot be read and a port net that reaches the core.
+# figure that cannot be read, a scan-in path left untimed in the mode that
+# must time them, and a port net that reaches the core.
 TIMING_BAD      := $(TIMING_DIR)/bad
 TIMING_BAD_SPEF := tests/cases/timing_port_net_core.spef
 
@@ -534,10 +549,12 @@ timing_reports_bad: $(TIMING_LAYOUT) $(TIMING_SPEF)
 	grep "func slow: sram_read_setup_ns -" $(TIMING_BAD)/summary.txt
 	grep "func fast: no report" $(TIMING_BAD)/summary.txt
 	grep "^TIMING REPORTS FAIL" $(TIMING_BAD)/summary.txt
-	sed 's/^\(  hold_wns_ns  *\).*/\1n\/a/' $(TIMING_BAD)/func_slow.txt > $(TIMING_BAD)/unread/func_slow.txt
-	! tclsh $(TIMING_SUMMARY) -dir $(TIMING_BAD)/unread -modes func -corners slow \
+	sed -e 's/^\(  hold_wns_ns  *\).*/\1n\/a/' -e 's/^\(  scan_in_timed  *\).*/\10/' \
+	  $(TIMING_BAD)/func_slow.txt > $(TIMING_BAD)/unread/func_slow.txt
+	! tclsh $(TIMING_SUMMARY) -dir $(TIMING_BAD)/unread -modes func -corners slow -scan func \
 	  > $(TIMING_BAD)/unread/summary.txt
 	grep "func slow: hold_wns_ns reads 'n/a'" $(TIMING_BAD)/unread/summary.txt
+	grep "func slow: 0 of [1-9][0-9]* scan-in paths timed" $(TIMING_BAD)/unread/summary.txt
 	grep "^TIMING REPORTS FAIL" $(TIMING_BAD)/unread/summary.txt
 	! tclsh $(PORT_NETS) $(TIMING_BAD_SPEF) $(TIMING_BAD)/port_nets.spef > $(TIMING_BAD)/port_nets.txt
 	grep "^PORT NETS FAIL: port net .* reaches \*5:D, not a pad" $(TIMING_BAD)/port_nets.txt
@@ -565,21 +582,28 @@ VIEWS_DIR       ?= $(CHECK_BUILD)/views
 VIEWS_WORK      ?= $(CHECK_BUILD)/views_work
 VIEW_CORNERS    := slow typ fast
 VIEW_MODES      := $(filter-out common,$(basename $(notdir $(SDC_ALL))))
+# keep: the parasitics view holds the nets between ports and pads
+VIEWS_SPEF_PORTS ?=
 
 .PHONY: views views_check views_bad
 
 # The abstract in one session and each corner's timing model in a session
-# of its own. The parasitics leave out the nets outside the pads, as the
-# timing reports do.
+# of its own. The timing models are written from the parasitics without
+# the nets outside the pads, as the timing reports read them, and so is the
+# parasitics view unless VIEWS_SPEF_PORTS is keep. Note that the kept port
+# nets carry the pad pins' extracted capacitance, which the pads' Liberty
+# already gives them.
 views: $(CHECK_LAYOUT) $(CHECK_GDS) $(FLOW_DIR)/views.tcl $(PORT_NETS)
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) $(CHECK_BUILD)/logs
-	tclsh $(PORT_NETS) $(CHECK_SPEF) $(VIEWS_DIR)/$(TOP).spef
+	tclsh $(PORT_NETS) $(CHECK_SPEF) $(VIEWS_WORK)/core.spef
+	if [ "$(VIEWS_SPEF_PORTS)" = keep ]; then cp $(CHECK_SPEF) $(VIEWS_DIR)/$(TOP).spef; \
+	else cp $(VIEWS_WORK)/core.spef $(VIEWS_DIR)/$(TOP).spef; fi
 	DESIGN_IN=$(CHECK_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) $(PNR) $(FLOW_DIR)/views.tcl \
 	  > $(CHECK_BUILD)/logs/views.log 2>&1
 	for corner in $(VIEW_CORNERS); do \
 	  DESIGN_IN=$(CHECK_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
-	    VIEW_CORNER=$$corner SDC_FILE=$(SDC_FUNC) SPEF_FILE=$(VIEWS_DIR)/$(TOP).spef \
+	    VIEW_CORNER=$$corner SDC_FILE=$(SDC_FUNC) SPEF_FILE=$(VIEWS_WORK)/core.spef \
 	    $(PNR) $(FLOW_DIR)/views.tcl > $(CHECK_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
 	DESIGN_IN=$(CHECK_LAYOUT) SDC_FILES= NETLIST_OUT=$(VIEWS_DIR)/$(TOP).v \
@@ -592,20 +616,24 @@ views: $(CHECK_LAYOUT) $(CHECK_GDS) $(FLOW_DIR)/views.tcl $(PORT_NETS)
 views_check:
 	@mkdir -p $(VIEWS_WORK)
 	tclsh scripts/check_views.tcl -dir $(VIEWS_DIR) -top $(TOP) -corners "$(VIEW_CORNERS)" \
-	  -modes "$(VIEW_MODES)" -def $(CHECK_DEF) | tee $(VIEWS_WORK)/views.txt
+	  -modes "$(VIEW_MODES)" -def $(CHECK_DEF) $(if $(VIEWS_SPEF_PORTS),-port_nets $(VIEWS_SPEF_PORTS)) \
+	  | tee $(VIEWS_WORK)/views.txt
 
-# A copy of the views with an empty abstract and no fast timing model must
-# fail the check.
+# A copy of the views with an empty abstract, no fast timing model and
+# parasitics without the port nets must fail the check that is told to
+# find them.
 views_bad:
 	rm -rf $(VIEWS_WORK)/bad
 	mkdir -p $(VIEWS_WORK)/bad/views
 	for view in $(VIEWS_DIR)/*; do ln -s $$(realpath $$view) $(VIEWS_WORK)/bad/views/; done
-	rm $(VIEWS_WORK)/bad/views/$(TOP).lef $(VIEWS_WORK)/bad/views/$(TOP)_fast.lib
+	rm $(VIEWS_WORK)/bad/views/$(TOP).lef $(VIEWS_WORK)/bad/views/$(TOP)_fast.lib $(VIEWS_WORK)/bad/views/$(TOP).spef
 	touch $(VIEWS_WORK)/bad/views/$(TOP).lef
+	tclsh $(PORT_NETS) $(CHECK_SPEF) $(VIEWS_WORK)/bad/views/$(TOP).spef
 	! $(MAKE) --no-print-directory views_check VIEWS_DIR=$(VIEWS_WORK)/bad/views \
-	  VIEWS_WORK=$(VIEWS_WORK)/bad > $(VIEWS_WORK)/bad/check.log 2>&1
+	  VIEWS_WORK=$(VIEWS_WORK)/bad VIEWS_SPEF_PORTS=keep > $(VIEWS_WORK)/bad/check.log 2>&1
 	grep "$(TOP).lef: empty" $(VIEWS_WORK)/bad/views.txt
 	grep "$(TOP)_fast.lib: missing" $(VIEWS_WORK)/bad/views.txt
+	grep "$(TOP).spef: 0 of [1-9][0-9]* ports have a net" $(VIEWS_WORK)/bad/views.txt
 	grep "^VIEWS FAIL" $(VIEWS_WORK)/bad/views.txt
 
 # ----------------------------------------------------------------------------

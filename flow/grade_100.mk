@@ -16,13 +16,16 @@ SIGNOFF_100     := signoff/$(TOP)_100.toml
 # The 1.2 RTL as make patched it, copied into the grade's folder
 RTL_FILES_100    = $(patsubst $(RTL_DIR)/%,$(SRC_100)/$(RTL_DIR)/%,$(RTL_FILES))
 
+# The project checks run the bench at 10.0 ns, measure the lead of the SRAM
+# clocks that settings_100.tcl schedules (sram_lead_cells), and hand over
+# the parasitics with the nets between ports and pads.
 GRADE_100_VARS  := BUILD=$(BUILD_100) RTL_DIR=$(SRC_100)/$(RTL_DIR) \
                    SDC_FUNC=$(SDC_100)/func.sdc SDC_BIST=$(SDC_100)/bist.sdc \
                    SDC_CAPTURE=$(SDC_100)/capture.sdc FLOW_GRADE=$(FLOW_DIR)/settings_100.tcl \
                    IMAGE_NAME=$(TOP)_100 CHECK_OUT=$(CHECK_OUT_100) CHECK_CONFIG=$(SIGNOFF_100) \
-                   SIGNOFF_CONFIG=$(SIGNOFF_100) SIGNOFF_OUT=build/signoff/grade_100 \
+                   SIGNOFF_CONFIG=$(SIGNOFF_100) SIGNOFF_OUT=build/signoff/grade_100_parts \
                    EQUIV_DIR=build/equiv_100/proof CONGESTION_DIR=build/congestion_100 \
-                   BENCH_PERIOD=10.0
+                   BENCH_PERIOD=10.0 CLOCK_LEAD_CELLS='*u_mem_vector.u_sram' VIEWS_SPEF_PORTS=keep
 
 grade_100_make   = $(MAKE) --no-print-directory $(GRADE_100_VARS)
 
@@ -120,6 +123,7 @@ grade_100_checks: grade_100
 	$(grade_100_make) -k $(PROJECT_CHECKS) || status=1; \
 	$(grade_100_make) gating_share GATING_NETLIST=$(CHECK_OUT_100)/scan/netlist.v || status=1; \
 	$(grade_100_make) bench_probes_netlist PROBE_NETLIST=$(CHECK_OUT_100)/scan/netlist.v || status=1; \
+	$(grade_100_make) scan_in_proof || status=1; \
 	exit $$status
 
 # The grade's sign-off and its project checks

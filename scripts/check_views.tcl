@@ -3,9 +3,9 @@
 # ============================================================================
 #
 # Usage: tclsh check_views.tcl -dir VIEWS -top TOP -corners LIST -modes LIST
-#          [-def FINAL.def]
+#          [-def FINAL.def] [-port_nets keep]
 
-array set option {-dir "" -top "" -corners "" -modes "" -def ""}
+array set option {-dir "" -top "" -corners "" -modes "" -def "" -port_nets ""}
 foreach {name given} $argv {
   if {![info exists option($name)]} {
     puts "VIEWS FAIL: unknown option $name"
@@ -18,6 +18,10 @@ foreach name {-dir -top -corners -modes} {
     puts "VIEWS FAIL: $name is not given"
     exit 2
   }
+}
+if {$option(-port_nets) ni {"" keep}} {
+  puts "VIEWS FAIL: -port_nets takes keep, not '$option(-port_nets)'"
+  exit 2
 }
 set dir $option(-dir)
 set top $option(-top)
@@ -77,6 +81,23 @@ if {![file exists $gds]} {
 }
 row GDS $gds "layout stream"
 
+# Ports of the layout, and those of them that carry signals
+set ports ""
+set signal_ports ""
+if {$option(-def) ne ""} {
+  set channel [open $option(-def)]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^PINS\s+([0-9]+)} $line -> ports]} {
+      set signal_ports $ports
+    } elseif {$ports ne "" && [regexp {^END PINS} $line]} {
+      break
+    } elseif {$ports ne ""} {
+      incr signal_ports [expr {-[regexp {\+\s*USE\s+(POWER|GROUND)} $line]}]
+    }
+  }
+  close $channel
+}
+
 set lef $dir/$top.lef
 set text [text_of $lef]
 set pins [count {^\s*PIN\s} $text]
@@ -86,14 +107,6 @@ if {$text ne ""} {
   need [expr {$pins > 0}] $lef "no pins"
   need [info exists width] $lef "no SIZE"
   if {$option(-def) ne ""} {
-    set ports ""
-    set channel [open $option(-def)]
-    while {[gets $channel line] >= 0} {
-      if {[regexp {^PINS\s+([0-9]+)} $line -> ports]} {
-        break
-      }
-    }
-    close $channel
     need [expr {$ports ne "" && $pins == $ports}] $lef "$pins pins for [expr {$ports eq "" ? "no" : $ports}] ports of the layout"
   }
 }
@@ -135,7 +148,35 @@ if {$text ne ""} {
   need [regexp -line "^\\*DESIGN \"$top\"" $text] $spef "no design $top"
   need [expr {$nets > 0}] $spef "no nets"
 }
-row SPEF $spef "$nets nets"
+
+# With -port_nets keep, every port of the SPEF header must be joined to its
+# net, and the header must list every signal port of the layout.
+if {$option(-port_nets) eq "keep"} {
+  set spef_ports {}
+  set position [string first "\n*PORTS\n" $text]
+  if {$position >= 0} {
+    incr position 8
+    while {[set end [string first \n $text $position]] > $position} {
+      if {![regexp {^(\S+)\s+[IOB](\s|$)} [string range $text $position $end-1] -> port]} {
+        break
+      }
+      lappend spef_ports $port
+      set position [expr {$end + 1}]
+    }
+  }
+  set joined [lsort -unique [lmap {match port} [regexp -all -inline -line {^\*P\s+(\S+)} $text] {set port}]]
+  set missing [lmap port $spef_ports {expr {$port in $joined ? [continue] : $port}}]
+  set port_nets [expr {[llength $spef_ports] - [llength $missing]}]
+  need [expr {[llength $spef_ports] > 0 && $missing eq ""}] $spef \
+    "$port_nets of [llength $spef_ports] ports have a net"
+  if {$signal_ports ne ""} {
+    need [expr {[llength $spef_ports] == $signal_ports}] $spef \
+      "[llength $spef_ports] ports for $signal_ports signal ports of the layout"
+  }
+  row SPEF $spef "$nets nets, $port_nets of them from ports to pads"
+} else {
+  row SPEF $spef "$nets nets"
+}
 
 foreach mode $option(-modes) {
   set sdc $dir/$mode.sdc

@@ -16,7 +16,7 @@ if {![info exists ::env(DESIGN_IN)] || ![file readable $::env(DESIGN_IN)]} {
 set design_in $::env(DESIGN_IN)
 
 # ----------------------------------------------------------------------------
-# Slow corner
+# Corners
 # ----------------------------------------------------------------------------
 
 set sram_masters {
@@ -24,10 +24,28 @@ set sram_masters {
   RM_IHPSG13_1P_512x32_c2_bm_bist
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach master $sram_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+# SRAMs clocked ahead of the registers that take their read data
+set lead_cells [expr {[info exists ::env(CLOCK_LEAD_CELLS)] ? $::env(CLOCK_LEAD_CELLS) : ""}]
+
+# The limits are judged at the slow corner. The fast one is loaded as well
+# where a lead is measured, and a pin's arrival property is then the later
+# of the two, which is the slow one.
+#   corner  standard cells     I/O cells              SRAMs
+set libraries {
+  slow      slow_1p08V_125C    slow_1p08V_3p0V_125C   slow_1p08V_125C
+  fast      fast_1p32V_m40C    fast_1p32V_3p6V_m40C   fast_1p32V_m55C
+}
+set corners [expr {$lead_cells eq "" ? "slow" : "slow fast"}]
+define_corners {*}$corners
+foreach {corner cells io srams} $libraries {
+  if {$corner ni $corners} {
+    continue
+  }
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_$io.lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$srams.lib
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -190,6 +208,95 @@ puts [format "  %-28s %.3f ns  %s" "earliest sink" [expr {$earliest - $origin}] 
 puts [format "  %-28s %.3f ns  %s" "latest sink" $insertion $latest_pin]
 puts [format "clock_insertion_ns %.3f" $insertion]
 puts [format "clock_skew_ns %.3f" $skew]
+
+# ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+
+# Latency of the rising clk edge at a pin in one corner, taken as
+# latency_of takes it: the smaller of the latest rise and fall arrivals.
+proc corner_latency {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set rise ""
+  set fall ""
+  foreach line [split $text \n] {
+    if {![regexp {^\(clk [\^v]\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> rise_early rise_late fall_early fall_late]} {
+      continue
+    }
+    if {[string is double -strict $rise_late] && ($rise eq "" || $rise_late > $rise)} {
+      set rise $rise_late
+    }
+    if {[string is double -strict $fall_late] && ($fall eq "" || $fall_late > $fall)} {
+      set fall $fall_late
+    }
+  }
+  if {$rise eq "" || $fall eq ""} {
+    cannot_measure "no clk arrival at [get_full_name $pin] in the $corner corner"
+  }
+  expr {min($rise, $fall)}
+}
+
+# Registers whose D pin a net reaches through buffers
+proc data_registers {net} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_sequential] && [get_property $pin lib_pin_name] eq "D"} {
+      lappend found $cell
+    } elseif {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend found {*}[data_registers [get_nets -of_objects $output]]
+      }
+    }
+  }
+  return $found
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# The lead X of an SRAM is the mean latency of the clock pins of the
+# registers of its read data less the latency of its A_CLK pin.
+if {$lead_cells ne ""} {
+  set lead_srams [get_cells -quiet $lead_cells]
+  if {[llength $lead_srams] == 0} {
+    cannot_measure "no SRAM matches $lead_cells"
+  }
+  puts "clock lead X of the SRAMs $lead_cells, registers of the read data less A_CLK"
+  puts [format "  %-40s %9s %9s %9s" sram registers "slow ns" "fast ns"]
+  foreach sram $lead_srams {
+    set name [get_full_name $sram]
+    set sram_clock [get_pins -quiet $name/A_CLK]
+    if {$sram_clock eq ""} {
+      cannot_measure "$name has no pin A_CLK"
+    }
+    set registers {}
+    foreach pin [get_pins -quiet $name/A_DOUT*] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        lappend registers {*}[data_registers $net]
+      }
+    }
+    set register_clocks {}
+    foreach register [lsort -unique [lmap register $registers {get_full_name $register}]] {
+      foreach pin [get_pins -of_objects [get_cells $register]] {
+        if {[get_property $pin is_register_clock]} {
+          lappend register_clocks $pin
+        }
+      }
+    }
+    if {[llength $register_clocks] == 0} {
+      cannot_measure "no register takes the read data of $name"
+    }
+    set leads {}
+    foreach corner {slow fast} {
+      lappend leads [expr {[mean [lmap pin $register_clocks {corner_latency $pin $corner}]] \
+        - [corner_latency $sram_clock $corner]}]
+    }
+    puts [format "  %-40s %9d %9.3f %9.3f" $name [llength $register_clocks] {*}$leads]
+  }
+}
 
 # The specification's limits at the slow corner
 set insertion_limit_ns 3.5

@@ -30,16 +30,17 @@ endef
 power_ratio: $(POWER_DESIGN)
 	$(power_netlist)
 	ROUTER="$(PNR)" VERILATE="$(VERILATE)" DESIGN_IN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) \
-	  POWER_SDC=$(SDC_FUNC) tclsh scripts/power_ratio/power_ratio.tcl $(POWER_WORKLOADS) $(POWER_DIR) \
-	  | tee $(POWER_DIR)/power_ratio.txt
+	  POWER_SDC=$(SDC_FUNC) BENCH_PERIOD=$(BENCH_PERIOD) \
+	  tclsh scripts/power_ratio/power_ratio.tcl $(POWER_WORKLOADS) $(POWER_DIR) | tee $(POWER_DIR)/power_ratio.txt
 
 # ----------------------------------------------------------------------------
 # Activity from the wrong run
 # ----------------------------------------------------------------------------
 
 # The idle workload given the full-load trace must stop on its window,
-# before any power is reported, and a run that may build the netlist bench
-# must stop when no build command is named.
+# before any power is reported, traces of another clock period must stop
+# the check, and a run that may build the netlist bench must stop when no
+# build command is named.
 power_ratio_bad:
 	@mkdir -p $(POWER_DIR)/bad
 	! ROUTER="$(PNR)" DESIGN_IN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(SDC_FUNC) \
@@ -47,6 +48,9 @@ power_ratio_bad:
 	  > $(POWER_DIR)/bad/power_ratio.txt 2>&1
 	cat $(POWER_DIR)/bad/power_ratio.txt
 	grep "^POWER RATIO FAIL: cannot check, idle: the activity covers" $(POWER_DIR)/bad/power_ratio.txt
+	! ROUTER="$(PNR)" DESIGN_IN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(SDC_FUNC) BENCH_PERIOD=12.5 \
+	  tclsh scripts/power_ratio/power_ratio.tcl -reuse $(POWER_WORKLOADS) $(POWER_DIR) > $(POWER_DIR)/bad/period.txt 2>&1
+	grep "^POWER RATIO FAIL: cannot check, full: .* is a run at period_ns .*, not 12.5" $(POWER_DIR)/bad/period.txt
 	! env -u VERILATE ROUTER="$(PNR)" DESIGN_IN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(SDC_FUNC) \
 	  tclsh scripts/power_ratio/power_ratio.tcl $(POWER_WORKLOADS) $(POWER_DIR) > $(POWER_DIR)/bad/no_build.txt 2>&1
 	grep "^POWER RATIO FAIL: cannot check, VERILATE is not set" $(POWER_DIR)/bad/no_build.txt

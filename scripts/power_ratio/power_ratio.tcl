@@ -29,6 +29,17 @@ lassign $argv workload_list work_dir
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname $here]]
 
+# The bench runs at its own clock period unless BENCH_PERIOD names one.
+set period ""
+if {[info exists ::env(BENCH_PERIOD)]} {
+  set period [string trim $::env(BENCH_PERIOD)]
+}
+if {$period ne "" && !([string is double -strict $period] && $period > 0)} {
+  cannot_check "BENCH_PERIOD '$period' is not a period in ns"
+}
+set period_name [expr {$period eq "" ? "default" : $period}]
+set period_args [expr {$period eq "" ? {} : [list +period_ns=$period]}]
+
 foreach name {ROUTER DESIGN_IN POWER_SPEF POWER_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     cannot_check "$name is not set"
@@ -66,6 +77,26 @@ foreach name {full one_group idle} {
   if {![dict exists $workloads $name]} {
     cannot_check "$workload_list has no $name workload"
   }
+}
+
+# Power window, test, pass and clock period of a run's log. A log that names
+# no period comes from a run at the bench's own.
+proc window_of {log} {
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set window {}
+  if {[regexp -line {^FIGURE power_from_ns ([0-9]+)} $text -> from]
+      && [regexp -line {^FIGURE power_to_ns ([0-9]+)} $text -> to]} {
+    set window [list $from $to]
+  }
+  set test ""
+  set period ""
+  regexp -line {^window_trace: test ([^\s,]+)(?:, period_ns (\S+))?} $text -> test period
+  if {$period eq ""} {
+    set period default
+  }
+  list $window $test [regexp -line {^BENCH PASS} $text] $period
 }
 
 # Runs commands side by side, each with its output in its own log. A
@@ -163,7 +194,8 @@ if {!$reuse} {
     close $file
   }
 
-  # Traces written by the bench as it now stands are kept on request.
+  # Traces written by the bench as it now stands, at the period asked for,
+  # are kept on request.
   if {$keep} {
     set reuse 1
     dict for {name settings} $workloads {
@@ -171,6 +203,9 @@ if {!$reuse} {
         if {![file exists $output] || [file mtime $output] < [file mtime $bench]} {
           set reuse 0
         }
+      }
+      if {$reuse && [lindex [window_of [dict get $settings log]] 3] ne $period_name} {
+        set reuse 0
       }
     }
     if {$reuse} {
@@ -188,23 +223,10 @@ if {!$reuse} {
   # run finds the window and a second, identical run traces it.
   set commands {}
   dict for {name settings} $workloads {
-    lappend commands [list $bench +test=[dict get $settings test]] $simulation/$name.window.log
+    lappend commands [list $bench +test=[dict get $settings test] {*}$period_args] \
+      $simulation/$name.window.log
   }
   run_together $commands
-}
-
-proc window_of {log} {
-  set file [open $log]
-  set text [read $file]
-  close $file
-  set window {}
-  if {[regexp -line {^FIGURE power_from_ns ([0-9]+)} $text -> from]
-      && [regexp -line {^FIGURE power_to_ns ([0-9]+)} $text -> to]} {
-    set window [list $from $to]
-  }
-  set test ""
-  regexp -line {^window_trace: test (\S+)} $text -> test
-  list $window $test [regexp -line {^BENCH PASS} $text]
 }
 
 # ----------------------------------------------------------------------------
@@ -220,7 +242,7 @@ if {!$reuse} {
     }
     lassign $window from to
     file delete [dict get $settings activity]
-    lappend commands [list $bench +test=[dict get $settings test] \
+    lappend commands [list $bench +test=[dict get $settings test] {*}$period_args \
       +activity_file=[dict get $settings activity] +activity_from_ns=$from +activity_to_ns=$to] \
       [dict get $settings log]
   }
@@ -270,7 +292,7 @@ dict for {name settings} $workloads {
   if {![file readable $log]} {
     cannot_check "$name: no run log $log"
   }
-  lassign [window_of $log] window test passed
+  lassign [window_of $log] window test passed run_period
   if {!$passed} {
     cannot_check "$name: the bench did not pass, see $log"
   }
@@ -279,6 +301,9 @@ dict for {name settings} $workloads {
   }
   if {$test ne [dict get $settings test]} {
     cannot_check "$name: $log is a run of test '$test', not [dict get $settings test]"
+  }
+  if {$run_period ne $period_name} {
+    cannot_check "$name: $log is a run at period_ns $run_period, not $period_name"
   }
   if {![file exists $dump] || [file size $dump] == 0} {
     cannot_check "$name: the activity $dump is missing or empty"
@@ -368,7 +393,11 @@ dict for {name settings} $workloads {
 
 set order {full one_group idle}
 
-puts "Power at the typical corner over windows of [lindex $lengths 0] ns (mW)"
+set heading "Power at the typical corner over windows of [lindex $lengths 0] ns"
+if {$period ne ""} {
+  append heading ", bench clock period $period ns"
+}
+puts "$heading (mW)"
 puts ""
 puts [format "%-10s %-17s %10s %13s %8s %15s %8s %8s" workload "window ns" \
   sequential combinational clock "standard cells" macro pad]

@@ -35,8 +35,11 @@ int main(int argc, char** argv) {
   context->traceEverOn(true);
   auto bench = std::make_unique<Vixworth_tb>(context.get(), "ixworth_tb");
 
-  // The run names its test, so that its log and trace can be matched to it.
-  std::printf("window_trace: test %s\n", plusarg(context.get(), "test").c_str());
+  // The run names its test and clock period, so that its log and trace can
+  // be matched to it.
+  const std::string period = plusarg(context.get(), "period_ns");
+  std::printf("window_trace: test %s, period_ns %s\n", plusarg(context.get(), "test").c_str(),
+              period.empty() ? "default" : period.c_str());
 
   // These names must not begin with a name that the bench tests as a prefix
   // (trace, test, period_ns), or they would change its run.

@@ -154,6 +154,12 @@ if {![regexp -line {^\s*ir_drop_pct\s*=\s*([0-9.]+)} $limits_text -> limit_full_
 }
 set limit_pct [expr {$limit_full_pct * $power_scale}]
 
+# The clock period of the bench runs, where BENCH_PERIOD sets one
+set period ""
+if {[info exists ::env(BENCH_PERIOD)]} {
+  set period [string trim $::env(BENCH_PERIOD)]
+}
+
 # ----------------------------------------------------------------------------
 # Workloads
 # ----------------------------------------------------------------------------
@@ -343,6 +349,9 @@ foreach name $order {
   }
   if {$cycles == 0} {
     lappend misses "$name: no clock cycle in the window"
+  } elseif {$period ne "" && abs(($to - $from) - $cycles * $period) > $period} {
+    lappend misses [format "%s: %d clock cycles in the %d ns window, not a period of %s ns" \
+      $name $cycles [expr {$to - $from}] $period]
   }
   dict set workloads $name cycles $cycles
   set srams {}

@@ -3,9 +3,9 @@
 # ============================================================================
 #
 # Usage: tclsh summary.tcl -dir DIR -modes LIST -corners LIST
-#          [-main MODE] [-layout FILE] [-commit ID] [-excerpt FILE.rst]
+#          [-main MODE] [-scan MODE] [-layout FILE] [-commit ID] [-excerpt FILE.rst]
 
-array set option {-dir "" -modes "" -corners "" -main func -layout "" -commit "" -excerpt ""}
+array set option {-dir "" -modes "" -corners "" -main func -scan shift -layout "" -commit "" -excerpt ""}
 foreach {name given} $argv {
   if {![info exists option($name)]} {
     puts "TIMING REPORTS FAIL: unknown option $name"
@@ -26,21 +26,39 @@ foreach name {-dir -modes -corners} {
 
 # Slacks, which fail when negative, and the other figures. A named path may
 # be absent in a mode whose case analysis removes it, but never in the main
-# mode.
+# mode. The scan-in paths may be false in any mode but scan shift, where
+# every one must be timed.
 set slack_figures {
   setup_wns_ns hold_wns_ns
   next_address_setup_ns next_address_hold_ns
   sram_address_setup_ns sram_address_hold_ns
   sram_read_setup_ns faillog_read_setup_ns
+  sram_din_setup_ns sram_din_hold_ns
+  sram_bist_setup_ns sram_bist_hold_ns
+  scan_in_setup_ns scan_in_hold_ns
   slew_core_slack capacitance_core_slack fanout_core_slack
 }
 set other_figures {
   setup_tns_ns hold_tns_ns setup_failing_endpoints hold_failing_endpoints
-  clk_insertion_ns clk_skew_ns
+  clk_insertion_ns clk_skew_ns scan_in_endpoints scan_in_timed
 }
 set named_figures {
   next_address_setup_ns next_address_hold_ns sram_address_setup_ns
   sram_address_hold_ns sram_read_setup_ns faillog_read_setup_ns
+  sram_din_setup_ns sram_din_hold_ns sram_bist_setup_ns sram_bist_hold_ns
+}
+set scan_in_figures {scan_in_setup_ns scan_in_hold_ns}
+
+proc cell {mode corner name {form %+.3f}} {
+  global value
+  if {![info exists value($mode,$corner,$name)]} {
+    return "missing"
+  }
+  set number $value($mode,$corner,$name)
+  if {[string is double -strict $number]} {
+    return [format $form $number]
+  }
+  return $number
 }
 
 set misses {}
@@ -74,6 +92,9 @@ foreach mode $option(-modes) {
       if {$number eq "none" && $name in $named_figures && $mode ne $option(-main)} {
         continue
       }
+      if {$number eq "none" && $name in $scan_in_figures && $mode ne $option(-scan)} {
+        continue
+      }
       if {![string is double -strict $number]} {
         lappend misses "$mode $corner: $name reads '$number'"
         continue
@@ -85,24 +106,19 @@ foreach mode $option(-modes) {
         lappend misses "$mode $corner: $name $number"
       }
     }
+    set reached [cell $mode $corner scan_in_endpoints %d]
+    set timed [cell $mode $corner scan_in_timed %d]
+    if {![string is integer -strict $reached] || $reached == 0} {
+      lappend misses "$mode $corner: no scan-in path reached"
+    } elseif {$mode eq $option(-scan) && $timed ne $reached} {
+      lappend misses "$mode $corner: $timed of $reached scan-in paths timed"
+    }
   }
 }
 
 # ----------------------------------------------------------------------------
 # Tables
 # ----------------------------------------------------------------------------
-
-proc cell {mode corner name {form %+.3f}} {
-  global value
-  if {![info exists value($mode,$corner,$name)]} {
-    return "missing"
-  }
-  set number $value($mode,$corner,$name)
-  if {[string is double -strict $number]} {
-    return [format $form $number]
-  }
-  return $number
-}
 
 # A grid table of reStructuredText, from a header row and data rows.
 proc grid {rows} {
@@ -140,7 +156,8 @@ proc grid {rows} {
 
 set slack_rows [list [list mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
 set named_rows [list [list mode corner "next addr. setup" hold "SRAM addr. setup" hold \
-  "SRAM read" "fail-log read"]]
+  "SRAM read" "fail-log read" "SRAM data setup" hold "SRAM BIST setup" hold]]
+set scan_in_rows [list [list mode corner "scan-in paths" timed setup hold]]
 set clock_rows [list [list mode corner "clk insertion" "clk skew" "slew slack" \
   "capacitance slack"]]
 foreach mode $option(-modes) {
@@ -151,7 +168,12 @@ foreach mode $option(-modes) {
     lappend named_rows [list $mode $corner [cell $mode $corner next_address_setup_ns] \
       [cell $mode $corner next_address_hold_ns] [cell $mode $corner sram_address_setup_ns] \
       [cell $mode $corner sram_address_hold_ns] [cell $mode $corner sram_read_setup_ns] \
-      [cell $mode $corner faillog_read_setup_ns]]
+      [cell $mode $corner faillog_read_setup_ns] [cell $mode $corner sram_din_setup_ns] \
+      [cell $mode $corner sram_din_hold_ns] [cell $mode $corner sram_bist_setup_ns] \
+      [cell $mode $corner sram_bist_hold_ns]]
+    lappend scan_in_rows [list $mode $corner [cell $mode $corner scan_in_endpoints %d] \
+      [cell $mode $corner scan_in_timed %d] [cell $mode $corner scan_in_setup_ns] \
+      [cell $mode $corner scan_in_hold_ns]]
     lappend clock_rows [list $mode $corner [cell $mode $corner clk_insertion_ns %.3f] \
       [cell $mode $corner clk_skew_ns %.3f] [cell $mode $corner slew_core_slack] \
       [cell $mode $corner capacitance_core_slack]]
@@ -160,6 +182,7 @@ foreach mode $option(-modes) {
 
 puts [grid $slack_rows]
 puts [grid $named_rows]
+puts [grid $scan_in_rows]
 puts [grid $clock_rows]
 
 # ----------------------------------------------------------------------------
@@ -202,10 +225,19 @@ if {$option(-excerpt) ne ""} {
   puts $out "The named paths' worst slacks over the four groups are listed in the"
   puts $out "following table. The next address runs from the sync unit's match-wait"
   puts $out "decision to the vector SRAM's A_ADDR and A_MEN, the SRAM address from any"
-  puts $out "register to them, and a read from the SRAM's clock through A_DOUT. None"
-  puts $out "marks a path that the mode's case analysis removes."
+  puts $out "register to them, and a read from the SRAM's clock through A_DOUT. The"
+  puts $out "SRAM data paths end at the vector SRAM's A_DIN pins, and the BIST paths at"
+  puts $out "its A_BIST_ADDR, A_BIST_DIN, A_BIST_WEN, A_BIST_REN, A_BIST_MEN and"
+  puts $out "A_BIST_EN pins. None marks a path that the mode's case analysis removes."
   puts $out ""
   puts $out [grid $named_rows]
+  puts $out ""
+  puts $out "The scan-in paths run from the sample pins to the SCD pins of the chains'"
+  puts $out "first flops. The following table counts the SCD pins reached and those"
+  puts $out "with a timed path, and gives the worst slacks. None marks a mode whose"
+  puts $out "exceptions hold every one of them false."
+  puts $out ""
+  puts $out [grid $scan_in_rows]
   puts $out ""
   puts $out "Clock insertion and skew of clk over its register and SRAM clock pins,"
   puts $out "and the least slack of the core's slew and capacitance limits, are listed"

@@ -203,7 +203,9 @@ emit [format "  %-34s %d" hold_failing_endpoints [negative_count min]]
 # The next address: the sync unit's match-wait decision (wait_branch and
 # wait_timeout of each group) across the die into the group's vector SRAM
 # address and enable. The SRAM read: from the vector SRAM's clock through
-# A_DOUT into line_raw, and likewise for the fail log.
+# A_DOUT into line_raw, and likewise for the fail log. The vector SRAM's
+# write data and BIST pins are reported too, since a lead of its clock
+# takes from their setup.
 set groups {}
 foreach inst [get_cells -quiet u_core.u_group*.u_mem_vector.u_sram] {
   if {[regexp {u_group([0-9]+)} [get_full_name $inst] -> group]} {
@@ -230,6 +232,17 @@ foreach group $groups {
   lappend named sram_address_g$group  min [list -to $address]
   lappend named sram_read_g$group     max [list -through [get_pins $vector/A_DOUT*]]
   lappend named faillog_read_g$group  max [list -through [get_pins $faillog/A_DOUT*]]
+
+  set data [get_pins -quiet $vector/A_DIN*]
+  set bist [get_pins -quiet "$vector/A_BIST_ADDR* $vector/A_BIST_DIN* $vector/A_BIST_WEN \
+    $vector/A_BIST_REN $vector/A_BIST_MEN $vector/A_BIST_EN"]
+  if {$data eq "" || $bist eq ""} {
+    cannot_report "no write data or BIST pins of $vector"
+  }
+  lappend named sram_din_g$group      max [list -to $data]
+  lappend named sram_din_g$group      min [list -to $data]
+  lappend named sram_bist_g$group     max [list -to $bist]
+  lappend named sram_bist_g$group     min [list -to $bist]
 }
 
 array set named_worst {}
@@ -251,6 +264,37 @@ foreach key [lsort [array names named_worst]] {
   lassign [split $key ,] stem kind
   figure ${stem}_${kind}_ns $named_worst($key)
 }
+
+# Scan-in paths: each chain starts at a sample pad, whose pin reaches the
+# SCD pin of the chain's first flop. Where the mode holds them false, the
+# pins reached are counted and no slack is given.
+set sample_ports [get_ports -quiet sample_g*]
+set scan_in_rows {}
+set scan_in_worst {setup {} hold {}}
+set scan_in_timed 0
+foreach pin [get_fanout -from $sample_ports -flat -endpoints_only] {
+  if {[get_property $pin lib_pin_name] ne "SCD"} {
+    continue
+  }
+  set timed 0
+  foreach {kind delay} {setup max hold min} {
+    set end [worst_end -path_delay $delay -from $sample_ports -to $pin]
+    lappend scan_in_rows [list $kind $pin $end]
+    if {$end eq ""} {
+      continue
+    }
+    set timed 1
+    set slack [get_property $end slack]
+    if {[dict get $scan_in_worst $kind] eq "" || $slack < [dict get $scan_in_worst $kind]} {
+      dict set scan_in_worst $kind $slack
+    }
+  }
+  incr scan_in_timed $timed
+}
+emit [format "  %-34s %d" scan_in_endpoints [expr {[llength $scan_in_rows] / 2}]]
+emit [format "  %-34s %d" scan_in_timed $scan_in_timed]
+figure scan_in_setup_ns [dict get $scan_in_worst setup]
+figure scan_in_hold_ns  [dict get $scan_in_worst hold]
 
 title "2 Worst setup paths"
 emit [format "  %9s  %-8s %-8s %s" slack launch capture "startpoint -> endpoint"]
@@ -304,6 +348,21 @@ foreach row $named_rows {
     continue
   }
   emit [format "  %-22s %-6s %9.3f  %-8s %-8s %s -> %s" $name $kind $slack \
+    [clock_name [get_property $end startpoint_clock]] \
+    [clock_name [get_property $end endpoint_clock]] \
+    [pin_name [get_property $end startpoint]] [pin_name [get_property $end endpoint]]]
+}
+foreach row $scan_in_rows {
+  lassign $row kind pin end
+  if {$end eq ""} {
+    set ports [lmap start [get_fanin -to $pin -flat -startpoints_only] {
+      expr {[get_property $start is_port] ? [get_full_name $start] : [continue]}
+    }]
+    emit [format "  %-22s %-6s %9s  %-8s %-8s %s -> %s" scan_in $kind false - - \
+      [join $ports ,] [pin_name $pin]]
+    continue
+  }
+  emit [format "  %-22s %-6s %9.3f  %-8s %-8s %s -> %s" scan_in $kind [get_property $end slack] \
     [clock_name [get_property $end startpoint_clock]] \
     [clock_name [get_property $end endpoint_clock]] \
     [pin_name [get_property $end startpoint]] [pin_name [get_property $end endpoint]]]
