@@ -33,7 +33,8 @@ set sram_lead_steps {
   sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 }
-set sram_lead_spread    0.08
+set sram_lead_spread    0.05
+set sram_lead_sizes     {sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 
 
 # ----------------------------------------------------------------------------

@@ -20,7 +20,8 @@
 # 4. While the lead is too long, a cell goes in front of that buffer: of
 #    the buffers and delay cells in sram_lead_steps, the one that leaves
 #    the lead nearest to X without passing it by the tolerance. Where each
-#    one would, the lead stays long.
+#    one would, the lead stays long, and the lead buffer's size then
+#    trims it where one of sram_lead_sizes keeps it within the tolerance.
 #
 # The lead lies in cells that the SRAM and its registers do not share.
 
@@ -320,6 +321,25 @@ foreach sram $lead_srams {
   # delay cells in front of the buffer while the lead is too long
   lappend cells {*}[delay_best [lead_pin $buffer_inst A] $location \
     [list scene_arrival $first_pin slow] $target $sram_lead_tolerance sram_lead_delay]
+
+  # the lead buffer's size trims a lead that no delay cell brought within
+  # the tolerance
+  if {[scene_arrival $first_pin slow] < $target - $sram_lead_tolerance} {
+    set lead_cell [get_cells [get_full_name $buffer]]
+    set best [list [scene_arrival $first_pin slow] [get_property $lead_cell ref_name]]
+    foreach master $sram_lead_sizes {
+      replace_cell $lead_cell $master
+      estimate_parasitics -placement
+      set value [scene_arrival $first_pin slow]
+      if {$value <= $target + $sram_lead_tolerance && $value > [lindex $best 0]} {
+        set best [list $value $master]
+      }
+    }
+    replace_cell $lead_cell [lindex $best 1]
+    estimate_parasitics -placement
+    puts [format "sram_lead: %s lead buffer %s: %.3f ns, target %.3f" $name [lindex $best 1] \
+      [scene_arrival $first_pin slow] $target]
+  }
 
   foreach cell $cells {
     $cell setDoNotTouch 1
