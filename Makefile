@@ -690,9 +690,11 @@ define project_checks
 	$(MAKE) --no-print-directory bench_probes_netlist $(1) PROBE_NETLIST=$(2) || status=1
 endef
 
-# The whole sign-off from a clean checkout: the 1.0 die, the ECO of release
-# 1.1 on it, the metal-only ECO of release 1.2 on that, the 1.2
-# configuration's sign-off, and the project checks on the 1.2 die.
+# The whole sign-off from a clean checkout, both grades: the 87.5 MHz chain
+# (the 1.0 die, the ECO of release 1.1 on it, the metal-only ECO of release
+# 1.2 on that) and the 100 MHz die of release 2.0 are laid out side by side,
+# each stage with its pinned thread count, and then each grade's sign-off
+# runs on its own, followed by its project checks.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; a
 # release run (signoff run ... --release) compares its figures with that
 # record, so it runs on its own once the record is in.
@@ -706,14 +708,24 @@ ECO12_CHECK_OUT := build/eco12
 ECO12_CHECK_VARS := CHECK_BUILD=$(BUILD_ECO12) CHECK_OUT=$(ECO12_CHECK_OUT) CHECK_RTL='$$(ECO12_RTL_FILES)' \
                    CHECK_CONFIG=$(SIGNOFF_ECO12) RESET_NETLIST=$(ECO12_CHECK_OUT)/scan/netlist.v
 
-.PHONY: eco12_checks eco_checks checks_1_0 signoff_1_1 signoff_1_0 drc_extra_eco12
+.PHONY: eco12_checks eco_checks checks_1_0 signoff_1_2 signoff_1_1 signoff_1_0 drc_extra_eco12
 
 eco12_checks: eco12
 	status=0; \
 	$(call project_checks,$(ECO12_CHECK_VARS),$(ECO12_CHECK_OUT)/scan/netlist.v); \
 	exit $$status
 
-signoff: eco12
+signoff:
+	$(MAKE) --no-print-directory -j 2 eco12 grade_100
+	status=0; \
+	signoff run $(SIGNOFF_ECO12) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco12 || status=1; \
+	$(MAKE) --no-print-directory eco12_checks || status=1; \
+	signoff run $(SIGNOFF_100) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/grade_100 || status=1; \
+	$(MAKE) --no-print-directory grade_100_checks || status=1; \
+	exit $$status
+
+# The 87.5 MHz grade alone: release 1.2's sign-off and project checks.
+signoff_1_2: eco12
 	status=0; \
 	signoff run $(SIGNOFF_ECO12) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco12 || status=1; \
 	$(MAKE) --no-print-directory eco12_checks || status=1; \
@@ -753,7 +765,7 @@ signoff_1_0: finish
 
 TEST_TARGETS    ?= signoff_function signoff_function_eco signoff_function_eco12 ci equiv equiv_mutants \
                    signoff_early gating_share reset_check bench_probes eco_bench eco_bench_bad eco12_bench \
-                   eco12_bench_bad
+                   eco12_bench_bad grade_100_ci grade_100_early grade_100_equiv grade_100_bench_locked
 
 test:
 	@pass=0; fail=0; failed=""; \
