@@ -99,6 +99,19 @@ grade_100: grade_100_src
 # Checks
 # ----------------------------------------------------------------------------
 
+# The tree stage must stop on a lead outside the window that the grade's
+# settings allow, here narrowed to 0.42 to 0.46 ns.
+LEAD_BAD_DIR := $(BUILD_100)/lead_bad
+
+.PHONY: grade_100_lead_bad
+
+grade_100_lead_bad: grade_100_place
+	rm -rf $(LEAD_BAD_DIR)
+	mkdir -p $(LEAD_BAD_DIR)
+	! DESIGN_IN=$(BUILD_100)/place.odb SDC_FILES=$(SDC_100)/func.sdc STAGE_DIR=$(LEAD_BAD_DIR) \
+	  FLOW_GRADE=tests/cases/sram_lead_narrow.tcl $(PNR) $(FLOW_DIR)/cts.tcl > $(LEAD_BAD_DIR)/cts.log 2>&1
+	grep "sram_lead: the lead of .* is 0\.4[0-9]* ns, outside 0.42 to 0.46 ns" $(LEAD_BAD_DIR)/cts.log
+
 .PHONY: grade_100_ci grade_100_early grade_100_equiv grade_100_checks signoff_function_100 \
         signoff_2_0 drc_extra_100
 

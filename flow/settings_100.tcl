@@ -16,6 +16,10 @@
 # that take their read data: at least 0.31 ns with no margin and 0.42 ns
 # with 0.1 ns of it, as the specification derives (doc/spec.rst, section
 # 14). The target is 0.44 ns, so that the tolerance keeps 0.42 ns. The
+# cells that set the lead move it in steps of 0.02 to 0.1 ns, which can
+# leave it outside that tolerance, so the stage stops only on a lead
+# outside sram_lead_window, the least lead that the read needs and the
+# most that the skew target leaves beside the registers' spread. The
 # lead buffer hangs on the deepest tree net early enough for a buffer and
 # its wire (sram_lead_allowance), and buffers or delay cells in front of it
 # (sram_lead_steps, each the one nearest to the target) set the lead. The lead
@@ -27,6 +31,7 @@ set sram_lead_pins      {A_CLK A_BIST_CLK}
 set sram_lead_data      A_DOUT*
 set sram_lead           0.44
 set sram_lead_tolerance 0.02
+set sram_lead_window    {0.42 0.50}
 set sram_lead_allowance 0.15
 set sram_lead_buffer    sg13g2_buf_8
 set sram_lead_steps {
@@ -42,9 +47,10 @@ set sram_lead_sizes     {sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 # ----------------------------------------------------------------------------
 
 # The grade carries the spare capacity that the release 1.1 change gave the
-# 87.5 MHz die, for a later metal-only change: 28 clusters spread over an
-# 8 by 8 grid of tiles by their logic cells, each of the mix below (about
-# 1 % of the cells), inputs tied low and marked dont_touch. They are placed
+# 87.5 MHz die, for a later metal-only change: clusters of the mix below
+# on an 8 by 8 grid of tiles, at least one in each tile with logic and 28
+# shared by logic count (35 on the grade, 36 on the 1.1 die), about 1 % of
+# the cells, inputs tied low and marked dont_touch. They are placed
 # once the tree and its repairs are in, so that no flop of theirs joins the
 # tree, with every other cell held.
 set spare_tiles          8

@@ -22,6 +22,8 @@
 #    the lead nearest to X without passing it by the tolerance. Where each
 #    one would, the lead stays long, and the lead buffer's size then
 #    trims it where one of sram_lead_sizes keeps it within the tolerance.
+# 5. A lead outside sram_lead_window, the range that the read and the skew
+#    target allow, stops the stage.
 #
 # The lead lies in cells that the SRAM and its registers do not share.
 
@@ -341,6 +343,12 @@ foreach sram $lead_srams {
       [scene_arrival $first_pin slow] $target]
   }
 
+  set built_lead [expr {$target + $sram_lead - [scene_arrival $first_pin slow]}]
+  lassign $sram_lead_window least most
+  if {$built_lead < $least || $built_lead > $most} {
+    error [format "sram_lead: the lead of %s is %.3f ns, outside %.2f to %.2f ns" $name \
+      $built_lead $least $most]
+  }
   foreach cell $cells {
     $cell setDoNotTouch 1
     lappend lead_cells $cell
