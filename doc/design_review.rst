@@ -425,3 +425,132 @@ base layers (every layer below Metal2 and Via1 XORs to nothing against
 1.1, and the DEF differs from 1.1 in the 44 changed nets alone, with the
 clock_root group's members listed in another order), or in the spares'
 marks (the 520 marks of 1.1 stand in the final database).
+
+5 Release 2.0
+=============
+
+The plan of release 2.0, the release 1.2 function laid out anew at 100 MHz
+in the 1.0 die, was checked against the requirements, the 1.0 release's
+timing reports, constraints and specification and the kit's Liberty before
+the layout work. Findings S1 to S3 come from that check. Findings I1 to I4
+came up while the grade was built and signed off, each from a failing run
+named in ``runs/grade_100.rst``. Once the die was built (the layout of
+commit ``02758ac``, final DEF sha256 ``8455ed28b4b7``, which the release
+rebuilds), a reviewer with no part in the layout worked its cases through
+it, one corner a session with the flow's extraction and with the port nets
+left out as the project's timing reports do: the SRAM read and X as built
+at both corners, the skew split, hold into the macros at the fast corner,
+the eight scan-in paths and the false path's reach, BIST and SPI writes
+into the SRAMs, the sample capture flops against both input delays, the
+power at 100 MHz and the spares left. Findings W1 to W8 come from that
+reading. The following table gives each with its failing case, severity,
+fix and cover.
+
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by                 |
++======+====================================+==========+====================================+============================+
+| S1   | 10.0 - 0.35 - 1.05 x 9.05 = 0.15   | high     | The vector SRAM clocks lead the    | sign-off slack, make       |
+|      | ns is left for the vector SRAM     |          | mean clock of line_raw by X, set   | clock_tree (X as built at  |
+|      | read, and line_raw's setup is 0.31 |          | by query in the tree stage         | both corners), the named   |
+|      | to 0.34 ns, so the read fails with |          | (``flow/sram_lead.tcl``), and      | paths of make              |
+|      | no wire. line_raw sits behind      |          | every path into the SRAM pays X    | timing_reports (SRAM read, |
+|      | inferred gates that the SRAM       |          | and is reported. line_raw's own    | address, next address,     |
+|      | clock, also used for SPI writes    |          | gates are delayed so that X and    | A_DIN, A_BIST_*)           |
+|      | and BIST, cannot share.            |          | the spread share the skew target.  |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| S2   | The scan-in paths from the sample  | medium   | A false path through the sample    | make scan_in_proof, make   |
+|      | pads carry shift-hold delay cells  |          | pads' core pins to the chains'     | scan_shift, sign-off       |
+|      | and fail the functional bound of   |          | first SCD pins in func and bist,   | exceptions and crossings,  |
+|      | one period by about 0.27 ns.       |          | since scan_en is held at 0 there,  | the scan-in table of make  |
+|      |                                    |          | with the proof that each first     | timing_reports             |
+|      |                                    |          | flop's SCE follows scan_en         |                            |
+|      |                                    |          | through buffers and pairs of       |                            |
+|      |                                    |          | inverters alone.                   |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| S3   | The round trip that D = 24 leaves  | medium   | None in the RTL, since the depth   | specification section      |
+|      | shrinks from 170 to 150 ns, and    |          | is at its accepted maximum; the    | 14.7, interface section 10 |
+|      | the vector count wraps after 2.68  |          | grade's limits are stated.         |                            |
+|      | s.                                 |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| I1   | The 1.2 bench fails test=fail_pin  | high     | The grade's copy of the bench      | make                       |
+|      | at 10.0 ns on its own placing      |          | keeps those runs and offsets at    | grade_100_bench_locked,    |
+|      | checks: runs that SPI frames of    |          | their 11.428 ns length in time     | sign-off bench (18 of 18)  |
+|      | 4.14 us must fit in are counted in |          | (``eco/tb_2_0.patch``); the locked |                            |
+|      | clk cycles, and frames end at      |          | files stay.                        |                            |
+|      | offsets of up to 10.9 ns into the  |          |                                    |                            |
+|      | cycle.                             |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| I2   | The sign-off needs a bound on      | high     | Each chain opens with the flop     | sign-off constrained and   |
+|      | every path between clocks. Four    |          | that captures its scan-in pad, so  | crossings, make            |
+|      | chains opened with clk flops, so   |          | every scan-in path lies inside its | scan_in_proof              |
+|      | four scan-in paths were false      |          | returned clock, and the exception  |                            |
+|      | crossings; written from the sample |          | runs through the pads' core pins.  |                            |
+|      | ports, the exception also made     |          |                                    |                            |
+|      | every sample pin asynchronous.     |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| I3   | Hold repair put the scan-in hold   | medium   | The tree stage meets that hold     | ``reports/cts_scan_in_hold |
+|      | cells on the pad net that the      |          | first with delay cells in front of | .txt``, make scan_in_proof |
+|      | capture flop's D pin shares, on    |          | each first SCD pin alone           |                            |
+|      | six of eight pads.                 |          | (``flow/scan_in_hold.tcl``).       |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| I4   | Upright gcell edges under the      | medium   | Cells under the upright straps     | the route stage's three    |
+|      | TopMetal1 straps and over the      |          | between the SRAM rows are held to  | overflow stops             |
+|      | fail-log SRAMs ended one track     |          | 30 %, and TopMetal1 keeps all its  |                            |
+|      | over their adjusted capacity at    |          | tracks. Three later trial layouts  |                            |
+|      | global route.                      |          | still ended one to five edges      |                            |
+|      |                                    |          | over, so the margin is thin; the   |                            |
+|      |                                    |          | release layout has none.           |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W1   | Group 3's lead is 0.485 ns at the  | medium   | The stage now stops on a lead      | make grade_100_lead_bad,   |
+|      | tree stage and 0.498 ns as built,  |          | outside 0.42 to 0.50 ns            | make clock_tree            |
+|      | outside 0.44 +/- 0.02 ns, and the  |          | (``sram_lead_window``). A finer    |                            |
+|      | flow went on without a word; the   |          | trim reached every target but      |                            |
+|      | skew (0.544 ns) is that lead and   |          | raised the skew to 0.57 ns, and    |                            |
+|      | group 3's line_raw spread.         |          | was not kept (``runs/grade_100     |                            |
+|      |                                    |          | .rst``).                           |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W2   | The capture flops' D pins carry 5  | medium   | None in the layout: the shared     | sign-off slack, the        |
+|      | to 7 delay cells (3.3 ns at the    |          | scan shift constraints time that   | review's table of the 16   |
+|      | slow corner), which scan shift's   |          | hold, and sign-off judges it. The  | capture flops              |
+|      | hold check on D asks for though D  |          | specification no longer says that  |                            |
+|      | is never taken there; their func   |          | the D pins stay on the bare pad    |                            |
+|      | setup is +0.075 ns with the port   |          | net.                               |                            |
+|      | nets and +1.438 ns without.        |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W3   | Without the port nets, as the      | medium   | None: the exception is the one the | make timing_reports        |
+|      | timing reports time the die, the   |          | plan names, with its reason and    | (scan-in table), the       |
+|      | eight scan-in paths would meet in  |          | proof, and the flow repairs on the | review's comparison of     |
+|      | func without the false path        |          | view with the port nets. The two   | every endpoint with and    |
+|      | (+0.643 to +1.102 ns); with them,  |          | views differ on every pad path.    | without it                 |
+|      | as the flow repairs, they fail by  |          |                                    |                            |
+|      | up to 0.719 ns.                    |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W4   | The specification counted 0.95 X,  | low      | Section 14.1 now says that the     | sign-off slack (read       |
+|      | but on the die the credit is       |          | read's slack, not X, is judged.    | +0.128 ns or more)         |
+|      | line_raw's branch late less the    |          | The read keeps more than 0.1 ns    |                            |
+|      | SRAM's branch early, on the worst  |          | because the rest of it is 0.14 ns  |                            |
+|      | flop: 70 to 79 % of X.             |          | better than planned.               |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W5   | Section 14.3 gave the spread as    | low      | Restated with 0.05 ns and the      | specification section 14.3 |
+|      | 0.08 ns and the skew as 0.50 to    |          | skew as X plus line_raw's spread.  |                            |
+|      | 0.54 ns.                           |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W6   | The settings said 28 spare         | low      | The comment gives the rule and the | ``reports/spares.txt``     |
+|      | clusters; 35 are built.            |          | count.                             |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W7   | The specification expected the     | low      | Section 14.6 restated; the grade's | make power_ratio           |
+|      | idle ratio to fall a little; it    |          | tree cells run at idle too.        |                            |
+|      | rose from 11.7 to 12.1 %.          |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+| W8   | A_BIST_EN has no timing check in   | low      | Stated in section 14.2; the BIST   | sign-off bench and gatesim |
+|      | the SRAM's Liberty, so no mode     |          | runs cover it.                     | (test=bist)                |
+|      | times it.                          |          |                                    |                            |
++------+------------------------------------+----------+------------------------------------+----------------------------+
+
+No fault was found in the read (+0.128 ns or more at the slow corner), in
+hold into the macros at the fast corner (+0.166 ns or more), in the false
+path's reach (exactly the eight first SCD pins lose their checks, in func
+and in bist), in the BIST and SPI writes into the SRAMs (+3.412 ns setup
+or more, +0.179 ns hold or more), in the power windows (400 cycles of 10.0
+ns in every run) or in the spares (280 in 35 clusters, every one placed,
+tied low and marked dont_touch).

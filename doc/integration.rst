@@ -493,3 +493,102 @@ spares left for another change are listed in the following table.
 left. A NOR2 with one input left on its tie net serves as an
 inverter where a cluster's inverter is used; a NAND2 with one input tied
 does not, since its output then holds at 1.
+
+12 100 MHz part
+===============
+
+Release 2.0 is a 100 MHz part with the function of release 1.2, laid out
+anew with clk, rclk_w and rclk_e at 10.0 ns (design specification, section
+14). Its die, pad ring, pads and pin order equal those of release 1.0, and
+the frozen check of its sign-off holds the outline, pins and pin order to
+the 1.0 layout (``build/ixworth_seq/final.def``). The package, the bond
+diagram and the card therefore stay as they are. The supplies of section 3
+and the board budgets of section 4 hold with the clocks at 10.0 ns and the
+crossings and asynchronous pins bounded by 10.0 ns. The card must keep its
+round trip within about 150 ns, and the vector count wraps after 2.68 s
+(interface specification, section 10).
+
+The 87.5 MHz die of release 1.2 is still built and signed off from the same
+checkout: ``make signoff`` lays out both grades side by side and signs off
+each, and ``make signoff_1_2`` and ``make signoff_2_0`` take one grade. The grade's targets write only their own
+build folders, so the 1.0, 1.1 and 1.2 builds stay as make built them.
+
+12.1 Build and sign-off
+-----------------------
+
+The grade is built and checked by the make targets listed in the following
+table. Its sources are copied into ``build/ixworth_seq_100/src``.
+
++----------------------------+--------------------------------------------------+------------------------------------+
+| Target                     | Work                                             | Results                            |
++============================+==================================================+====================================+
+| make grade_100             | the 1.2 patched sources copied with the clocks   | ``build/ixworth_seq_100``          |
+|                            | at 10.0 ns, and the layout from synthesis to GDS |                                    |
++----------------------------+--------------------------------------------------+------------------------------------+
+| make signoff_2_0           | grade_100, the whole sign-off of the grade, and  | ``build/signoff/grade_100``,       |
+|                            | every project check of the die on its layout,    | ``build/grade_100``,               |
+|                            | the hand-off views included                      | ``build/ixworth_seq_100/views``    |
++----------------------------+--------------------------------------------------+------------------------------------+
+| make drc_extra_100         | the kit's extra DRC rules on the grade's GDS, in | ``build/grade_100/drc_extra``      |
+|                            | a run of their own                               |                                    |
++----------------------------+--------------------------------------------------+------------------------------------+
+| make signoff_function_100  | the function checks of the sign-off command      | ``build/signoff/function_100``     |
+|                            | (lock, design, bench, coverage and mutants),     |                                    |
+|                            | with every bench run at 10.0 ns                  |                                    |
++----------------------------+--------------------------------------------------+------------------------------------+
+
+The grade's files are listed in the following table. The hand-off views in
+``build/ixworth_seq_100/views`` are those of section 8, written with these
+constraint files, so that folder holds all five SDC files of the grade.
+
++------------------------------------------+--------------------------------------------------------------------+
+| File                                     | Content                                                            |
++==========================================+====================================================================+
+| ``constraints/grade_100/func.sdc``,      | constraints of the func, bist and capture modes with clk, rclk_w   |
+| ``bist.sdc``, ``capture.sdc``            | and rclk_e at 10.0 ns                                              |
++------------------------------------------+--------------------------------------------------------------------+
+| ``constraints/grade_100/shift.sdc``,     | links to the files of the 87.5 MHz die, which both grades share    |
+| ``common.sdc``                           |                                                                    |
++------------------------------------------+--------------------------------------------------------------------+
+| ``flow/settings_100.tcl``                | layout settings of the grade, read after ``flow/settings.tcl``     |
++------------------------------------------+--------------------------------------------------------------------+
+| ``signoff/ixworth_seq_100.toml``         | sign-off configuration of the grade                                |
++------------------------------------------+--------------------------------------------------------------------+
+| ``signoff/ixworth_seq_100.limits.toml``  | its locked limits, those of the 87.5 MHz die with the func and     |
+|                                          | bist clocks and the max_delay bound at 10.0 ns                     |
++------------------------------------------+--------------------------------------------------------------------+
+
+12.2 Timing exception
+---------------------
+
+The func and bist constraints of the grade add one exception to those of
+the 87.5 MHz die, a false path from the sample pins to the SCD pins of the
+scan flops. Each scan chain opens at a sample pad with the flop that
+captures that pad, whose SCD pin the pad's net reaches through the delay
+cells that hold the scan-in path in shift. At 10.0 ns those cells no
+longer fit in the functional bound of one period. In func and bist scan_en
+is held at 0, so no scan flop takes SCD and these eight paths capture
+nothing. Each lies inside the returned clock of its capture flop, so the
+exception removes no bound between clocks. ``scripts/scan_in_proof.tcl``
+shows on the layout that exactly eight SCD pins are reached from the
+sample pins, one at the head of each chain, and that the SCE pins of those
+flops are driven from the scan_en pad through buffers and pairs of
+inverters alone. The exception therefore holds only while the card keeps
+scan_en low in functional use, as the start-up of section 5 already
+requires.
+
+12.3 Views and bench
+--------------------
+
+The SPEF view of the grade holds the nets between the ports and the pads,
+which the views of the 87.5 MHz die leave out. Their extracted capacitance
+at the pad pins, about 1.5 pF in all, is counted once more by the pads'
+Liberty, so the grade's timing models are written from the parasitics
+without them, as on the 87.5 MHz die.
+
+The bench of release 1.2 counts in clk cycles some runs that SPI frames of
+4.14 us must fit in or span, and ends frames at fixed offsets into the clk
+cycle of up to 10.9 ns. At 10.0 ns its test=fail_pin fails on these
+placing checks, so the grade's copy of the bench keeps those runs and
+offsets at their length in time at 11.428 ns (``eco/tb_2_0.patch``), and
+``make grade_100_bench_locked`` shows both outcomes.

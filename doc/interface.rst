@@ -35,7 +35,7 @@ The 63 signal pins are listed in the following table. Channel ``c`` of group
 +---------------------+------+-----+---------------------------------------------+
 | Pin                 | Bits | Dir | Function                                    |
 +=====================+======+=====+=============================================+
-| clk                 | 1    | in  | core clock, 87.5 MHz                        |
+| clk                 | 1    | in  | core clock, 87.5 or 100 MHz (section 10)    |
 +---------------------+------+-----+---------------------------------------------+
 | rst_n               | 1    | in  | chip reset, low active, asynchronous        |
 +---------------------+------+-----+---------------------------------------------+
@@ -988,3 +988,33 @@ sides are listed in the following table.
 |                          | calibration. A FIFO_OFFSET write takes       |                    |
 |                          | effect only at the next start of its side.   |                    |
 +--------------------------+----------------------------------------------+--------------------+
+
+10 100 MHz part
+===============
+
+The 100 MHz part of release 2.0 has the function of release 1.2, with the
+pins, pin order, registers, SPI frames and cycle counts of this document.
+Only its clock period differs, and with it the limits that the card sees in
+nanoseconds, as listed in the following table.
+
++------------------------------------------------------+------------------+------------------+
+| Item                                                 | 87.5 MHz part    | 100 MHz part     |
++======================================================+==================+==================+
+| period of clk, and of rclk_w and rclk_e at the same  | 11.428 ns        | 10.0 ns          |
+| rate                                                 |                  |                  |
++------------------------------------------------------+------------------+------------------+
+| period of fclk_w and fclk_e                          | 11.428 ns        | 10.0 ns          |
++------------------------------------------------------+------------------+------------------+
+| longest round trip of the card that the calibration  | about 170 ns     | about 150 ns     |
+| accepts (section 5.3)                                |                  |                  |
++------------------------------------------------------+------------------+------------------+
+| wrap of the vector count (section 5.4)               | about 3.07 s     | about 2.68 s     |
++------------------------------------------------------+------------------+------------------+
+
+The round trip is counted from the output register through the pads and
+the card back to the capture of the sampled levels. With ``D`` at 24 it
+may take about 15 cycles, so a card whose round trip lies between 150 and
+170 ns can be calibrated on the 87.5 MHz part but not on the 100 MHz part,
+where ``M`` exceeds ``D`` in step 3 of section 5.3. Everything else is as
+for the 87.5 MHz part, including ``spi_sck`` at up to 25 MHz and ``rst_n``
+held low for at least 4 cycles of ``clk``.

@@ -1044,3 +1044,246 @@ and GDS steps of 1.0 and 1.1. The change has its own sign-off
 configuration (``signoff/ixworth_seq_eco12.toml``) with the same locked
 limits and a frozen start at the rebuilt 1.1 layout that keeps its base
 layers.
+
+14 100 MHz grade
+================
+
+Release 2.0 is a 100 MHz speed grade with the function of release 1.2 and
+no change to its RTL. The flow lays it out anew with clk, rclk_w and rclk_e
+at 10.0 ns, in the die, pad ring, pads and pin order of release 1.0, so
+that the package and the card stay as they are. The other targets of
+section 1.2 hold at 100 MHz, and crossings and asynchronous pins are
+bounded by one clk period of 10.0 ns. The 87.5 MHz die of release 1.2 is
+still built and signed off from the same sources.
+
+The budgets below are derived as in section 9, at the same Liberty points
+and derates, for a period 1.428 ns shorter. They are planning estimates,
+which the sign-off timing of the grade replaces. A budget that starts from
+a built layout names it. The 1.0 release is the release build of commit
+``ad214b6`` (section 1.2, timing_reports.rst, section 7), and 7d0dac9 the
+sign-off run of that commit's layout (timing_reports.rst, section 2).
+
+14.1 SRAM read
+--------------
+
+The vector SRAM's clock-to-output at the slow corner is 9.05 ns (at 0.15 ns
+of clock slew and 5 fF), so 10.0 - 0.35 - 1.05 x 9.05 = 0.15 ns of the
+period remain for the read. After the scan swap line_raw is a
+sg13g2_sdfrbpq_1, whose setup at the slow corner, with 0.15 ns on CLK, is
+0.31 ns with the SRAM's output slew of 0.07 ns on D and 0.34 ns with 0.15
+ns. The read therefore fails by 0.16 to 0.19 ns before any wire or clock
+derate, and placement cannot close it.
+
+The read is closed by a scheduled clock latency X. The clock pins of each
+vector SRAM (A_CLK and A_BIST_CLK, which share a net) are clocked X ahead
+of the mean clock of the line_raw registers that its A_DOUT pins reach.
+line_raw loads only while its group runs or captures, so it sits behind
+inferred clock gates of eight flops each. The SRAM clock cannot share them,
+because it also serves SPI writes and BIST. X therefore lies in cells that
+the two clocks do not share, and after the derate only 0.95 X counts.
+
+The 1.0 release read had +1.133 ns of sign-off slack at 11.428 ns. With the
+same setup, wire and clocks it has 1.133 - 1.428 = -0.295 ns at 10.0 ns.
+Then 0.95 X >= 0.295 ns gives X >= 0.31 ns with no margin, and 0.95 X >=
+0.395 ns gives X >= 0.42 ns with 0.1 ns of margin. The budget of the read
+is listed in the following table.
+
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| Path                                                                 | at 11.428 ns               | at 10.0 ns                       |
++======================================================================+============================+==================================+
+| period left after the SRAM clock-to-output with OCV                  | 1.58 ns                    | 0.15 ns                          |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| the same after the setup of line_raw, 0.31 to 0.34 ns                | 1.24 to 1.27 ns            | -0.19 to -0.16 ns                |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| read, A_DOUT to line_raw (1.0 release)                               | +1.133 ns                  | -0.295 ns + 0.95 X, +0.104 ns at |
+|                                                                      |                            | X = 0.42 ns                      |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+
+The layout sets X to 0.46 ns +/- 0.04 ns at the slow corner, on placement
+estimates once the clock tree is built (``sram_lead`` and
+``sram_lead_tolerance`` in ``flow/settings_100.tcl``), so that the low end
+keeps 0.42 ns. The tolerance is that wide because the cells that set the
+lead move it in steps of 0.02 to 0.1 ns, and a lead outside it stops the
+stage. The clock tree stage writes the lead of each SRAM to
+``reports/cts_sram_lead.txt``, and the project's clock tree check reports
+it as built at the slow and fast corners.
+
+The 0.95 X above is a planning figure. On the built die the credit is the
+late-derated delay of line_raw's own branch less the early-derated delay
+of the SRAM's own branch, taken on the worst flop rather than on the mean,
+and 70 to 79 % of X counted on the first full build of the grade. Its
+slack, not X, is therefore the figure that sign-off judges, and the read
+kept more than 0.1 ns there.
+
+14.2 Paths into the SRAM
+------------------------
+
+Every path that ends at a vector SRAM pin is captured X earlier and pays X,
+while hold into the macro gains X. These paths are A_ADDR and A_MEN from
+any register, the next-address path from the match-wait decision, A_DIN
+from the SPI write data through the SEC-DED encoder, and the BIST pins
+A_BIST_* from mbist. The 1.0 reports named neither A_DIN nor A_BIST_*, and
+the timing reports of the grade list both in every mode and corner. The
+following table takes X at 0.46 ns, the middle of its tolerance. A_BIST_EN
+has no timing check in the SRAM's Liberty, so no mode times it, and the
+BIST enable sequence and the BIST runs of the bench cover it.
+
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| Path                                                                 | at 11.428 ns               | at 10.0 ns                       |
++======================================================================+============================+==================================+
+| A_ADDR and A_MEN setup from any register (1.0 release)               | +2.589 ns                  | +1.161 ns - X = +0.70 ns         |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| next address from the match-wait decision (section 9.2, 1.0 release) | 6.18 ns, +6.253 ns         | 4.75 ns - X = 4.29 ns, +4.37 ns  |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| A_ADDR hold at the slow and fast corners (1.0 release)               | +0.400 and +0.154 ns       | the same plus X                  |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| A_DIN and A_BIST_* setup                                             | not reported               | pays X                           |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| fail-log SRAM read, no lead (section 9.1, 1.0 release)               | 4.10 ns, +3.773 ns         | 2.67 ns, +2.345 ns               |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+
+14.3 Clock tree and skew
+------------------------
+
+Insertion and skew are measured over the same sinks as on the 87.5 MHz
+die, every register and SRAM clock pin of clk, so X and the spread of every
+other sink share the 0.6 ns skew target. Delay cells in front of the clock
+gates of line_raw therefore bring the mean clock of its registers to 0.05
+ns ahead of the latest other sink (``sram_lead_spread``), and the vector
+SRAM clock pins then stand about X + 0.05 ns ahead of that sink. line_raw's
+own spread of a few tens of picoseconds makes its latest flops the latest
+sinks of the tree, so the skew is X plus that spread, 0.47 to 0.56 ns over
+the tolerance of X. The rest of the tree sets the insertion. The budget is
+listed in the following table.
+
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| Part                                                                 | at 11.428 ns               | at 10.0 ns                       |
++======================================================================+============================+==================================+
+| lead X of the vector SRAM clock pins                                 | none                       | 0.46 ns +/- 0.04 ns              |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| skew, every register and SRAM clock pin, limit 0.6 ns (1.0 release)  | 0.306 ns                   | X + spread, 0.47 to 0.56 ns      |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| clock insertion from the clk pad (1.0 release)                       | 2.374 ns                   | at most 3.5 ns                   |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+
+14.4 Sample inputs
+------------------
+
+The sampled levels arrive 5.1 ns after the returned clock at the pins, and
+the setup slack of section 9.5 becomes 3.49 ns + 0.95 R, less the delay
+cells that hold needs. On the 7d0dac9 layout sample_g0[1] had +1.414 ns
+into its capture flop, -0.01 ns at 10.0 ns. These paths are closed at the
+pads, with the capture flops beside their input cells and the tree latency
+R of the returned clock delaying the capture edge. R is bounded by hold at
+the fast corner against the 0 ns minimum input delay.
+
+Each scan chain enters at a sample pad (section 6.1), whose core pin also
+reaches the SCD pin of the chain's first flop through the delay cells that
+hold the scan-in path in shift. The functional mode times these eight paths
+against a bound of one period. The core pin is reached 6.14 ns after the
+returned clock, and the SCD pin is required 11.10 ns after it
+(eco_shift_hold.rst), or 9.67 ns at 10.0 ns. The 7d0dac9 layout had about
+3.8 ns of delay cells between the two (+1.145 ns on sample_g2[1] into
+chain 5), which would fail by 0.28 ns at 10.0 ns.
+
+In func and bist scan_en is held at 0, so no scan flop takes SCD. The func
+and bist constraints of the grade declare the paths from the sample pins to
+the SCD pins false for that reason, the one exception that the grade adds.
+The sign-off command requires a bound on every path between two clocks, so
+the false path must not cover a crossing. On the grade each chain therefore
+opens with the flop that captures its scan-in pad, clocked by the pad's own
+returned clock, and every scan-in path lies inside one clock
+(``scan_head_capture`` in ``flow/settings_100.tcl``). The clock tree stage
+meets the shift hold of these paths before hold repair, with delay cells in
+front of each first SCD pin alone (``flow/scan_in_hold.tcl``). The D
+pins of the capture flops keep their functional timing, though hold repair
+still puts delay cells in front of them, since scan shift times their hold
+against the tester's 0 ns minimum input delay as well, where D is never
+taken.
+``scripts/scan_in_proof.tcl`` shows on the layout that exactly eight SCD
+pins are reached from the sample pins, one at the head of each chain and
+each in its capture flop's clock, and that the SCE pins of those flops are
+driven from the scan_en pad through buffers and pairs of inverters alone.
+Shift still times the scan-in paths at 40 ns.
+
+14.5 Other budgets
+------------------
+
+The other budgets of section 9 and the remaining interfaces are listed in
+the following table, with setup at the slow corner and hold at the fast
+corner.
+
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| Path                                                                 | at 11.428 ns               | at 10.0 ns                       |
++======================================================================+============================+==================================+
+| root-gate enable logic and wire (section 9.3)                        | 7.31 ns                    | 5.88 ns                          |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| drive outputs, setup with L from 0.5 to 1.0 ns (section 9.4)         | 5.08 to 4.56 ns            | 3.66 to 3.13 ns                  |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| drive outputs, setup west and east, hold (1.0 release)               | +3.153, +3.250, +0.342 ns  | +1.725, +1.822, +0.342 ns        |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| start, halt, rst_n and spi_cs_n, and fail (1.0 release)              | +3.991 and +5.456 ns       | +2.563 and +4.028 ns             |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| spi_mosi and spi_miso at 25 MHz, 18 ns each way (1.0 release)        | +16.473 and +15.677 ns     | unchanged                        |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| scan shift at 25 MHz (1.0 release)                                   | +11.386 ns                 | unchanged                        |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| capture cycle, former crossings (1.0 release)                        | +1.954 ns                  | +0.526 ns                        |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+
+The capture cycle is timed at 10.0 ns, with the outputs still strobed 22 ns
+after the edge that launches them. Its worst path on the 1.0 release was
+the SRAM read, which the lead closes as in func.
+
+14.6 Power
+----------
+
+Dynamic power scales with the clock, by 100 / 87.5 = 1.143 for each
+workload, so the ratios to full load stay near those of release 1.2.
+Leakage does not scale, which would lower them slightly, but the grade's
+own cells (the lead and gate delay cells on the tree, which run at idle
+too) can move them either way, so the planning figures carry no more than
+a point. Static IR drop rises
+by the same factor. The planning estimate in the following table scales
+the figures of the release 1.2 build (README, 1.2 column, and
+runs/release_1_2.rst), taking all of their power as dynamic. The limits
+apply at 100 MHz.
+
++--------------------------------------------+--------------------------+--------------------------+------------------------------------+
+| Figure                                     | 1.2 at 87.5 MHz          | at 100 MHz               | Limit                              |
++============================================+==========================+==========================+====================================+
+| sign-off power at full load                | 167.38 mW                | about 191 mW             | none                               |
++--------------------------------------------+--------------------------+--------------------------+------------------------------------+
+| total power, full load, one group, idle    | 183.0, 59.0 and 17.5 mW  | about 209, 67 and 20 mW  | none                               |
++--------------------------------------------+--------------------------+--------------------------+------------------------------------+
+| idle and one-group standard-cell power     | 11.7 % and 34.1 %        | about 11.7 % and 34.1 %  | at most 15 % and 40 % of full load |
++--------------------------------------------+--------------------------+--------------------------+------------------------------------+
+| VDD IR drop at full load and 1.25 times    | 0.235 % and 0.545 %      | about 0.27 % and 0.62 %  | at most 1.6 % and 2 %              |
++--------------------------------------------+--------------------------+--------------------------+------------------------------------+
+
+The bench runs of the grade take ``+period_ns=10.0``, so the activity and
+the power window are at 100 MHz. The figures as built stand in the 2.0
+column of the README.
+
+14.7 Card limits
+----------------
+
+The card's round trip is fixed in nanoseconds, while REALIGN_DEPTH counts
+cycles. D = 24 is already the top of the accepted range (section 1.1), so
+the limits in the following table shorten at 100 MHz and the RTL stays as
+it is. The bench models the round trip in cycles, which is what the design
+sees.
+
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| Limit                                                                | at 87.5 MHz                | at 100 MHz                       |
++======================================================================+============================+==================================+
+| period of clk, rclk_w and rclk_e                                     | 11.428 ns                  | 10.0 ns                          |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| round trip that D = 24 leaves, 15 cycles (section 2.3)               | 170 ns                     | 150 ns                           |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+| wrap of the 28-bit vector count                                      | 3.07 s                     | 2.68 s                           |
++----------------------------------------------------------------------+----------------------------+----------------------------------+
+
+A card whose round trip lies between 150 and 170 ns is calibrated at 87.5
+MHz but fails the calibration at 100 MHz, where M exceeds D (interface
+specification, sections 5.3 and 10).

@@ -111,10 +111,33 @@ capacity, and DRC is the router's marker count.
 | a2cef74, clean checkout   |       |         |        |        |                |      |           |
 | (eco_1_2, release_1_2)    |       |         |        |        |                |      |           |
 +---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| 100 MHz grade, first      | place | -0.170  | -41.2  | -0.246 |                |      | 0.480     |
+| build, commit 4aec333     |       |         |        |        |                |      |           |
+| (grade_100)               |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| the same, SRAM clocks led | route | +0.053  | 0      | +0.121 | none           | 0    | 0.513     |
+| by 0.44 ns (grade_100)    |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| chains open at the        | route | stopped |        |        | 1 edge, 1      |      |           |
+| capture flops (grade_100) | (gr)  |         |        |        | track          |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| strap columns held to     | route | stopped |        |        | 3 edges after  |      |           |
+| 30 % (grade_100)          | (gr)  |         |        |        | repair         |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| TopMetal1 with no cut,    | route | +0.033  | 0      | +0.117 | none           | 0    | 0.515     |
+| commit 4523d3b            |       |         |        |        |                |      |           |
+| (grade_100)               |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| lead trimmed, commit      | route | +0.075  | 0      | +0.122 | none           | 0    | 0.515     |
+| 02758ac (grade_100)       |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
 
 The release 1.0 run is the one that ``make finish`` builds. Its placement
 is drawn in ``ixworth_seq_place.png``, its routed die in
 ``ixworth_seq_final.png`` and its global route congestion in
 ``ixworth_seq_congestion.png``. The ECO run is the one that ``make eco``
 builds on it, drawn in ``ixworth_seq_eco.png``, and the 1.2 run the one
-that ``make eco12`` builds on that, drawn in ``ixworth_seq_eco12.png``.
+that ``make eco12`` builds on that, drawn in ``ixworth_seq_eco12.png``. The
+100 MHz grade's last run is the one that ``make grade_100`` builds, drawn
+in ``ixworth_seq_100_place.png``, ``ixworth_seq_100_final.png`` and
+``ixworth_seq_100_congestion.png``.
