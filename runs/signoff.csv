@@ -16,6 +16,23 @@ ixworth_seq,setup_slack_ns,1.13255
 ixworth_seq,synth_cells,17642
 ixworth_seq,timed_endpoints,39164
 ixworth_seq,wire_length_um,2.45991e+06
+ixworth_seq_100,bench_match_wait_cycles,5
+ixworth_seq_100,bench_power_from_ns,509315
+ixworth_seq_100,bench_power_to_ns,513315
+ixworth_seq_100,bench_vectors_per_group_cycle,1
+ixworth_seq_100,cell_area_um2,515235
+ixworth_seq_100,core_area_um2,5.2284e+06
+ixworth_seq_100,die_area_um2,9.09626e+06
+ixworth_seq_100,excepted_endpoints,2788
+ixworth_seq_100,exceptions,22
+ixworth_seq_100,hold_slack_ns,0.126146
+ixworth_seq_100,max_delays_ns,10
+ixworth_seq_100,period_ns,10
+ixworth_seq_100,power_mw,192.049
+ixworth_seq_100,setup_slack_ns,0.140851
+ixworth_seq_100,synth_cells,17668
+ixworth_seq_100,timed_endpoints,39163
+ixworth_seq_100,wire_length_um,2.49571e+06
 ixworth_seq_eco,bench_match_wait_cycles,5
 ixworth_seq_eco,bench_power_from_ns,509569
 ixworth_seq_eco,bench_power_to_ns,514140
