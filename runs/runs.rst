@@ -131,6 +131,10 @@ capacity, and DRC is the router's marker count.
 | lead trimmed, commit      | route | +0.075  | 0      | +0.122 | none           | 0    | 0.515     |
 | 02758ac (grade_100)       |       |         |        |        |                |      |           |
 +---------------------------+-------+---------+--------+--------+----------------+------+-----------+
+| release 2.0, commit       | route | +0.075  | 0      | +0.122 | none           | 0    | 0.515     |
+| e9cf43a, clean checkout   |       |         |        |        |                |      |           |
+| (grade_100, release_2_0)  |       |         |        |        |                |      |           |
++---------------------------+-------+---------+--------+--------+----------------+------+-----------+
 
 The release 1.0 run is the one that ``make finish`` builds. Its placement
 is drawn in ``ixworth_seq_place.png``, its routed die in
