@@ -182,7 +182,8 @@ and 100 MHz flows through global placement with their floorplan and
 constraint checks, both equivalence proofs, the mutant proofs, both early
 sign-off runs, the gating share, reset and probe runs, the 1.1 and 1.2
 bench runs with their bad cases, and the grade's locked-bench case at 10.0
-ns.
+ns. A clean clone of ``0983563``, which completes these records, passed 18
+of 18 in the same way (690 s).
 
 6 Not run
 =========
