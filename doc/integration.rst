@@ -190,7 +190,9 @@ driven by a sg13g2_buf_4, as the constraints model the card.
 
 MOSI is taken and MISO changed on the rising edge of spi_sck, so each
 direction has the full period (interface specification, section 7.1).
-start and halt act on their rising edge after synchronization.
+start and halt act on their rising edge after synchronization. Each must
+stay high for at least 2 clk cycles, and low for at least 2 clk cycles before
+each rising edge, because a shorter pulse or gap can be lost or merged.
 
 5 Reset and start-up
 ====================
@@ -201,10 +203,10 @@ follows.
 
 1. Hold test_mode and scan_en low, run clk, and hold rst_n low for at least
    4 cycles of clk.
-2. Release rst_n. The core logic leaves reset within 4 cycles of clk, and an
-   SPI frame that ends before then is answered NOT_READY. The SPI shift
-   logic leaves reset only at a falling edge of spi_cs_n, so a frame that
-   rst_n cut is ignored to its end.
+2. Release rst_n. The core logic leaves reset within 4 cycles of clk. A
+   frame that ends while rst_n is low is ignored and reads 0 on MISO. The SPI
+   shift logic leaves reset only at a falling edge of spi_cs_n, so a frame
+   that rst_n cut is ignored to its end.
 3. With rclk_w and rclk_e running, set the side enables in CONTROL and wait
    for STATUS[17] and STATUS[18].
 4. Run the calibration of the interface specification (section 5.3) once. It

@@ -62,6 +62,11 @@ The 63 signal pins are listed in the following table. Channel ``c`` of group
 | scan_en, test_mode  | 1    | in  | test controls, held low in functional use   |
 +---------------------+------+-----+---------------------------------------------+
 
+``start`` and ``halt`` are sampled through a synchronizer on ``clk``, so a
+shorter pulse or gap can be lost or merged with the next. Each must stay high
+for at least 2 ``clk`` cycles, and low for at least 2 ``clk`` cycles before
+each rising edge.
+
 2.2 Drive codes
 ---------------
 
@@ -91,12 +96,12 @@ forwarded clock of their side, so the card samples them with ``fclk_w`` or
 With ``test_mode`` high the chip is in scan test. Scan chain ``i`` (0 to 7)
 enters on ``sample_g<i/2>[i%2]`` and leaves on ``drive_g<i/2>[i%2]``;
 ``scan_en`` high shifts. The returned clocks and ``spi_sck`` are then
-replaced by ``clk`` inside the chip. Capture is launch-on-capture: one
-``clk`` pulse with ``scan_en`` low (see *Functional and Structural Test
-Vectors*, section "Two techniques"). Patterns must mask every capture
-into a register whose data comes from another functional clock domain,
-because those paths are timed in no mode. In functional use both pins are
-held low.
+replaced by ``clk`` inside the chip. Capture is launch-on-capture, with two
+``clk`` pulses at the core period while ``scan_en`` is low (see *Functional
+and Structural Test Vectors*, section "Two techniques"). Every path of the
+capture cycle is timed, the former crossings between clock domains included,
+and no capture needs a mask (design specification, section 6.1). In
+functional use both pins are held low.
 
 3 Vector program
 ================
@@ -197,8 +202,9 @@ Addresses wrap from 2047 to 0. The rules give these sequences:
   line makes no memory access (section 6.1).
 - ``CALL`` at line ``a`` with target ``t`` runs ``a+1``, then ``t`` onward;
   ``RET`` at line ``r`` runs ``r+1`` and then returns to ``a+2``. There is
-  one return address: a second ``CALL`` before ``RET`` overwrites it and sets
-  the status bit ``call_nested``.
+  one return address. A second ``CALL`` before ``RET`` overwrites it and sets
+  the status bit ``call_nested``. A start ends a ``CALL`` left without its
+  ``RET``, so only a second ``CALL`` of the same run sets the bit.
 
 A flow-control line placed in a delay slot is not an error. The next address
 is then computed by the same rule with ``F`` being the target of the earlier
@@ -208,10 +214,12 @@ address with its own address plus one. A ``RPT`` line in a delay slot is
 repeated as usual. An ``MWAIT`` or ``HALT`` in a delay slot acts from the
 cycle in which it is decoded. The delay slot of a ``HALT`` runs under its own
 opcode before the group parks: a ``RPT`` there repeats and an ``MWAIT`` waits,
-and the group parks when that line ends. Loop counters, their start addresses
-and the return address are not cleared by a reset or a start, so an ``LEND``
-or ``RET`` must follow the ``LBEG`` or ``CALL`` that loads it in the same
-run; otherwise the next address is undefined.
+and the group parks when that line ends. A ``HALT`` in the delay slot of a
+``HALT`` is output, and the group then parks without its delay slot. Loop
+counters, their start addresses and the return address are not cleared by a
+reset or a start, so an ``LEND`` or ``RET`` must follow the ``LBEG`` or
+``CALL`` that loads it in the same run; otherwise the next address is
+undefined.
 
 3.4 Vector output
 -----------------
@@ -254,6 +262,11 @@ The sync unit decides, in every cycle, for each waiting group:
 - A group whose bit is clear decides alone, on its own match and timeout.
 
 In either case a match and a timeout in the same cycle give a match.
+
+A group takes part in the agreement from the edge at which its first wait
+vector is in the output register. A taking-part group that starts to wait
+after the timeout of another has passed therefore outputs its wait vector
+three times and times out with the others.
 
 A group's timeout counts the cycles from the cycle in which it starts to
 wait. With a timeout of ``T`` and no match, the wait vector is output exactly
@@ -324,11 +337,12 @@ stores all 64 bits as given, to insert errors.
 --------------
 
 A double error or an illegal opcode in a decoded line parks the group with an
-error. That line is not output: the output register shows ``10`` from the
-cycle in which the line would have appeared, and the group drains
-(section 4.2). ``GSTATUS`` shows the cause. The next start clears it.
-With ``CONTROL.fail_on_error`` set, the error also raises the fail pin
-(section 4.4).
+error. That line is not output. The output register shows ``10`` from the
+edge ``p`` at which the line would have appeared, so the last vector is at
+``p-1``. The group drains for ``D + 4`` cycles from edge ``p``, one cycle more
+after its last vector than after a halt. ``GSTATUS`` shows the cause. The
+next start clears it. With ``CONTROL.fail_on_error`` set, the error also
+raises the fail pin (section 4.4).
 
 4 Run control
 =============
@@ -349,7 +363,11 @@ access is accepted while a start is pending. When nothing holds it, all the
 groups in the run mask start in the same cycle. A start during BIST is
 ignored. With the chip idle, the first vector of a start from the pin is in
 the output register 8 cycles after the edge at which the synchronizer first
-samples ``start`` high.
+samples ``start`` high. A ``COMMAND.start`` that the port executes in the
+cycle ending at edge ``m`` acts as a pin edge first sampled at ``m-1``, so its
+first vector is at ``m+7``. A start held by a memory access that the port
+executes in the cycle ending at edge ``m`` puts its first vector in the output
+registers at ``m+11``.
 
 4.2 Halt, park and drain
 ------------------------
@@ -357,15 +375,17 @@ samples ``start`` high.
 A rising edge of the ``halt`` pin or ``COMMAND.halt`` stops every running
 group. With a pin halt first sampled high at edge ``e``, the vector in the
 output register at edge ``e+4`` is the last one, and the outputs show ``10``
-from edge ``e+5``. A ``HALT`` line stops its group after its delay slot. A
+from edge ``e+5``. A ``COMMAND.halt`` that the port executes in the cycle
+ending at edge ``m`` acts as a pin edge first sampled at ``m-1``, so the last
+vector is at ``m+3``. A ``HALT`` line stops its group after its delay slot. A
 halt and a start that reach the sync unit in the same cycle give a halt, and
 the start is dropped. A halt also drops a start that is still pending
 (section 9.2).
 
-After its last vector a group drains for ``D + 4`` cycles, until every vector
-in flight has been compared and logged. It is busy while it runs and while it
-drains, and parked after that. A parked group makes no memory access and its
-root clock gate is closed.
+After its last vector a group drains for ``D + 4`` cycles (one more after an
+error park, section 3.7), until every vector in flight has been compared and
+logged. It is busy while it runs and while it drains, and parked after that.
+A parked group makes no memory access and its root clock gate is closed.
 
 4.3 Busy rule
 -------------
@@ -475,9 +495,11 @@ calibration and programs begin at least 16 cycles after a side starts.
 ``d`` of a vector to the edge at which its returned levels are in the sample
 register. A ``MARK`` line starts the group's calibration count at its own
 output edge ``d``; the count stops at the first edge ``e`` at which the
-sample register holds 1 on channel 0, and ``CAL_DELAY`` then reads ``e - d``
-(at most 63). The count also stops when the group parks; ``CAL_DELAY`` then
-keeps the count reached and ``calibration done`` stays clear.
+sample register holds 1 on channel 0, and ``CAL_DELAY`` then reads ``e - d``.
+The count holds at 63, and ``calibration done`` is still set when the 1
+arrives. A later ``MARK`` starts the count again and clears ``calibration
+done``. The count also stops when the group parks; ``CAL_DELAY`` then keeps
+the count reached and ``calibration done`` stays clear.
 
 The calibration after reset is:
 
@@ -552,7 +574,8 @@ every tested word 0. Programs must be loaded again afterwards.
 The port is an SPI slave with mode 0 clock polarity, most significant bit
 first. MOSI is sampled on the rising edge of ``spi_sck``. MISO changes after
 the rising edge and is sampled by the host on the next rising edge, so each
-direction has a full period of 40 ns for its 18 ns outside. A
+direction has a full period of 40 ns for its 18 ns outside. The host samples
+MISO bit ``k`` at the rising edge at which the port takes MOSI bit ``k``. A
 frame is exactly 104 bits with ``spi_cs_n`` low, as listed in the following
 table. ``spi_cs_n`` must stay high for at least 100 ns between frames.
 
@@ -613,13 +636,16 @@ following table.
 +------+-----------+------------------------------------------------------------+
 | 2    | BUSY      | refused by the busy rule, section 4.3                      |
 +------+-----------+------------------------------------------------------------+
-| 3    | NOT_READY | the core logic was in reset; nothing was done              |
+| 3    | NOT_READY | nothing was done, because the core logic had not left      |
+|      |           | reset (section 8) or the request was not sent (section     |
+|      |           | 9.4)                                                       |
 +------+-----------+------------------------------------------------------------+
 | 4    | BAD       | unknown command, or an address outside the range           |
 +------+-----------+------------------------------------------------------------+
 
 Read data is 0 unless the read status is ``OK``. An unknown command is
-answered ``BAD`` in bits 3:0 of its own frame and has no effect. The first
+answered ``BAD`` in bits 3:0 of its own frame and has no effect. An address
+outside the range is ``BAD``, also where the busy rule applies. The first
 frame after ``rst_n`` reports ``NONE`` in bits 7:4. A ``COMMAND.start`` write
 during BIST is answered ``OK`` and ignored.
 
@@ -723,16 +749,17 @@ alone does.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-- A frame that completes while the core logic is in reset is answered
-  ``NOT_READY`` and has no effect.
+- A frame that ends while ``rst_n`` is low is ignored and reads 0 on MISO.
 - The SPI shift logic leaves reset only at a falling edge of ``spi_cs_n``.
   After ``rst_n`` rises in the middle of a frame, the rest of that frame is
   ignored, even though ``spi_cs_n`` stays low.
 - A memory access or group register write during a soft reset is ``BUSY``.
 - The sample register of a side reads 0 until its FIFO has started.
 
-The first frame that starts after ``rst_n`` rises is answered normally if the
-core logic has left reset by its last bit, which takes at most 4 cycles.
+A frame that starts after ``rst_n`` rises is answered normally while ``clk``
+runs, since the core logic leaves reset within 4 cycles of ``clk``, long
+before the frame sends its request. With ``clk`` stopped the core logic stays
+in reset, and the frame is answered ``NOT_READY`` and has no effect.
 
 9 Requests that meet
 ====================
@@ -946,9 +973,16 @@ Meetings in the agreement of section 3.5 are listed in the following table.
 | wait                     | against the waits is free, so the host       |                    |
 |                          | writes sync_mask before the start.           |                    |
 +--------------------------+----------------------------------------------+--------------------+
-| Wait decision and a halt | The halt or soft reset wins. The wait ends   | test=resets (soft  |
-| or soft reset in the     | without a branch, and the group stops.       | reset at the       |
-| same cycle               |                                              | decode of a wait)  |
+| Wait decision and a halt | The halt or soft reset counts at the         | test=resets (soft  |
+| or soft reset in the     | agreement edge (edge 2 in section 3.5). That | reset at the       |
+| same cycle               | is e+3 for a pin halt first sampled at edge  | decode of a wait)  |
+|                          | e, and m+2 for a COMMAND.halt and m+3 for a  |                    |
+|                          | soft reset that the port executes in the     |                    |
+|                          | cycle ending at edge m. At that edge the     |                    |
+|                          | halt or soft reset wins. The wait ends       |                    |
+|                          | without a branch, and the group stops. A     |                    |
+|                          | decision at an earlier edge ends the wait as |                    |
+|                          | usual.                                       |                    |
 +--------------------------+----------------------------------------------+--------------------+
 
 9.4 Frames, resets and sample sides

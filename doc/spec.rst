@@ -243,8 +243,11 @@ sample register, which holds the levels of the same vector TAP cycles after it
 was output. A vector with both the match-wait flag and the match-eligible bit
 set contributes to the group match. A vector with the match-wait flag is
 neither counted nor logged, and any other valid vector is counted, and logged
-when it fails. After its last vector a group drains for D + 4 cycles, which
-covers the largest TAP, the compare and the log write.
+when it fails. The drain counter is loaded at the edge at which the group
+stops, and the group drains for D + 4 cycles from that edge, which covers the
+largest TAP, the compare and the log write. A halt stops the group at the edge
+of its last vector, and an error park one edge after it (interface
+specification, section 3.7).
 
 With FIFO_OFFSET at its reset value of 8, the FIFO crossing takes 8 or 9
 cycles of TAP. A D of 24 thus leaves about 15 cycles (170 ns) for the round trip
