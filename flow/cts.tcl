@@ -227,6 +227,17 @@ if {[info exists scan_in_hold]} {
   source $::env(FLOW_DIR)/scan_in_hold.tcl
 }
 
+# A part that times scan_en in shift meets its hold with delay cells at the
+# root of its tree, ahead of hold repair.
+if {[info exists scan_en_hold]} {
+  source $::env(FLOW_DIR)/scan_en_hold.tcl
+}
+
+# A part may repair the limits of the nets that the test pins hold constant.
+if {[info exists constant_limit_ports]} {
+  source $::env(FLOW_DIR)/constant_limits.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
