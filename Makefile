@@ -99,7 +99,7 @@ GLOBAL_INPUTS    := $(BUILD)/floorplan.odb $(SDC_ALL) $(FLOW_COMMON) \
 PLACE_INPUTS     := $(BUILD)/global.odb $(SDC_ALL) $(FLOW_COMMON) \
                     $(addprefix $(FLOW_DIR)/,place.tcl report_place.tcl report_mode.tcl)
 CTS_INPUTS       := $(BUILD)/place.odb $(SDC_ALL) $(FLOW_COMMON) \
-                    $(addprefix $(FLOW_DIR)/,cts.tcl sram_lead.tcl scan_in_hold.tcl spares.tcl report_clock.tcl report_timing.tcl)
+                    $(addprefix $(FLOW_DIR)/,cts.tcl sram_lead.tcl scan_in_hold.tcl scan_en_hold.tcl constant_limits.tcl spares.tcl report_clock.tcl report_timing.tcl)
 ROUTE_INPUTS     := $(BUILD)/cts.odb $(SDC_ALL) $(FLOW_COMMON) \
                     $(addprefix $(FLOW_DIR)/,route.tcl report_timing.tcl)
 ECO_INPUTS       := $(BUILD)/route.odb $(SDC_ALL) $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl
@@ -235,6 +235,9 @@ include scripts/fill_compare/fill_compare.mk
 # Releases 1.3, 2.1 and 3.1, a strap from every core supply pad to the core
 # ring, as a metal-only change on the 1.2, 2.0 and 3.0 dies
 include eco/straps.mk
+
+# Releases 1.4, 2.2 and 3.2, the three parts laid out anew with the 1.4 RTL
+include flow/relayout.mk
 
 # ----------------------------------------------------------------------------
 # Picture and checks

@@ -164,9 +164,15 @@ ifneq ($(STRAPS_BUILD),)
 
 # The die that make rebuilt must be the released one, or the change stops
 # here. The DEF is compared, since the streamed GDS differs from run to run.
+# A part laid out anew (flow/relayout.mk) starts from the die that the same
+# build has just routed, and STRAPS_SUM is new there.
 straps_start: $(STRAPS_START)/final.def
 	@test -n "$(STRAPS_SUM)"
 	@sum=$$(sha256sum $(STRAPS_START)/final.def | cut -d' ' -f1); \
+	if [ "$(STRAPS_SUM)" = new ]; then \
+	  echo "STRAPS $(STRAPS_RELEASE) START: $(STRAPS_START)/final.def laid out by this build (sha256 $$sum)"; \
+	  exit 0; \
+	fi; \
 	if [ "$$sum" != "$(STRAPS_SUM)" ]; then \
 	  echo "STRAPS $(STRAPS_RELEASE) START FAIL: $(STRAPS_START)/final.def has sha256 $$sum, expected $(STRAPS_SUM)"; \
 	  exit 1; \
