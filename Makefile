@@ -756,17 +756,15 @@ define project_checks
 	$(MAKE) --no-print-directory bench_probes_netlist $(1) PROBE_NETLIST=$(2) || status=1
 endef
 
-# The whole sign-off from a clean checkout, the three shipped dies: the
-# 87.5 MHz chain (the 1.0 die, the ECO of release 1.1 on it, the metal-only
-# ECO of release 1.2 on that), the 100 MHz die of release 2.0 and the
-# 1024-line part of release 3.0 are laid out side by side, each stage with
-# its pinned thread count; their layouts are checked against the release
-# sums; the supply straps of releases 1.3, 2.1 and 3.1 are drawn on them;
-# and the three sign-off runs of 1.3, 2.1 and 3.1 stand side by side, each
+# The whole sign-off from a clean checkout, the three shipped dies of
+# releases 1.4, 2.2 and 3.2 (flow/relayout.mk): the 1.0 die, whose outline,
+# pins and pin order the two 3016 um dies keep, is laid out first, then the
+# three parts side by side, each stage with its pinned thread count, with
+# their supply straps; the three sign-off runs then stand side by side, each
 # followed by its project checks. The checks of one die run one after
 # another, since some read what an earlier one wrote (the scan netlist).
 # Each earlier release keeps a target of its own (signoff_1_0 to
-# signoff_3_0).
+# signoff_3_1), which the whole sign-off and CI no longer run.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_ECO     := signoff/$(TOP)_eco.toml
 SIGNOFF_ECO12   := signoff/$(TOP)_eco12.toml
@@ -788,10 +786,10 @@ eco12_checks: eco12
 SIGNOFF_CORES ?= 5
 
 signoff:
-	$(MAKE) --no-print-directory -j 3 eco12 grade_100 part_1k
-	$(MAKE) --no-print-directory release_layouts
-	$(MAKE) --no-print-directory -j 3 straps_1_3 straps_2_1 straps_3_1
-	$(MAKE) --no-print-directory -j 3 -k signoff_1_3 signoff_2_1 signoff_3_1 \
+	$(MAKE) --no-print-directory $(BUILD)/final.def
+	$(MAKE) --no-print-directory relayout_src
+	$(MAKE) --no-print-directory -j 3 r14_straps r22_straps r32_straps
+	$(MAKE) --no-print-directory -j 3 -k signoff_1_4 signoff_2_2 signoff_3_2 \
 	  SIGNOFF_FLAGS='$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)'
 
 # The rebuilt layouts of releases 1.2, 2.0 and 3.0 must be the released
@@ -875,9 +873,10 @@ signoff_1_0: finish
 # sources that both lanes read are made first, one after another.
 TEST_TARGETS_1  ?= signoff_function signoff_function_eco signoff_function_eco12 ci equiv equiv_mutants \
                    signoff_early gating_share reset_check bench_probes eco_bench eco_bench_bad eco12_bench \
-                   eco12_bench_bad
+                   eco12_bench_bad r14_ci
 TEST_TARGETS_2  ?= grade_100_ci grade_100_early grade_100_equiv grade_100_bench_locked \
-                   signoff_bench_1k part_1k_ci part_1k_floorplan_bad part_1k_early part_1k_equiv
+                   signoff_bench_1k part_1k_ci part_1k_floorplan_bad part_1k_early part_1k_equiv \
+                   relayout_bench relayout_bench_bad r22_ci r32_ci
 TEST_LOGS       := build/test
 
 # $(call test_lane,TARGETS)
@@ -892,7 +891,7 @@ endef
 test:
 	@rm -rf $(TEST_LOGS)
 	@mkdir -p $(TEST_LOGS)
-	$(MAKE) --no-print-directory eco_src eco12_src grade_100_src part_1k_src
+	$(MAKE) --no-print-directory eco_src eco12_src grade_100_src part_1k_src relayout_src
 	@( $(call test_lane,$(TEST_TARGETS_1)) ) > $(TEST_LOGS)/lane_1.log 2>&1 & \
 	( $(call test_lane,$(TEST_TARGETS_2)) ) > $(TEST_LOGS)/lane_2.log 2>&1 & \
 	wait; \

@@ -413,7 +413,7 @@ table. The BIST enable is the register output that drives the A_BIST_EN pins.
 +=========+===========+=========+=============+==========================+============+
 | func    | 0         | 0       | 0           | all four from their pads | 11.428 ns  |
 +---------+-----------+---------+-------------+--------------------------+------------+
-| shift   | 1         | 1       | not set     | rclk_w, rclk_e and       | 40 ns      |
+| shift   | 1         | timed   | not set     | rclk_w, rclk_e and       | 40 ns      |
 |         |           |         |             | spi_sck replaced by clk  |            |
 |         |           |         |             | through clock_mux        |            |
 +---------+-----------+---------+-------------+--------------------------+------------+
@@ -425,7 +425,11 @@ table. The BIST enable is the register output that drives the A_BIST_EN pins.
 +---------+-----------+---------+-------------+--------------------------+------------+
 
 In shift all ports are timed with 18 ns of input and output delay against clk,
-for the tester's strobes. scan_en is timed in shift only. The capture mode
+for the tester's strobes. scan_en is timed in shift only, as one of those
+inputs: the tester holds it high through the shift, and it falls after the
+last shift edge, so it must reach every SE and SCE pin within the rest of
+that 40 ns cycle (section 6.1). Releases 1.0 to 3.1 held it at 1 by case
+analysis in shift and timed it in no mode. The capture mode
 times the capture cycle of a scan test, with the tester's timing of section
 6.1. Sign-off times the first three modes, and the project's capture timing
 check the fourth.
@@ -1664,3 +1668,65 @@ is that of the 2.0 die less what the smaller vector SRAMs and the shorter
 wires save. The planning figures are those of section 14.6, and the ratios
 to full load stay near those of the 2.0 die. The figures as built stand in
 the 3.0 column of the README.
+
+16 Releases 1.4, 2.2 and 3.2
+============================
+
+Releases 1.4, 2.2 and 3.2 are the 87.5 MHz die, the 100 MHz grade and the
+1024-line part with the start and SEC_COUNT rules of the interface
+specification met (sections 9.2 and 3.6) and scan_en timed in shift. Each
+part is laid out anew from its RTL in the outline, pad ring, pins and pin
+order of the release that it replaces (1.3, 2.1 and 3.1), with the supply
+straps of section 7.4. Function, registers and cycles are otherwise those of
+release 1.2, and of section 15.1 on the 1024-line part.
+
+16.1 Start and run mask
+-----------------------
+
+sync_unit loads a copy of CONTROL.run_mask (run_mask_q) at every clk edge.
+A start that launches in the cycle ending at edge a-1 sends its pulse to the
+groups in run_mask_q & ~running, and the gate request that opens the groups'
+root clock gates in the cycle before takes the same copy, so each group of
+the start takes its pulse at edge a with its gate open. A CONTROL write that
+the port executes in the cycle ending at edge m thus starts the groups of
+the new mask for m <= a-3 and those of the old mask for m >= a-2. The bench
+writes run_mask at every edge from a-4 to a against a pin start and against
+a start that a drain held (test=start_mask, run as test=spi_busy_mask).
+
+16.2 SEC_COUNT
+--------------
+
+seq_fetch counts every first decode of a line with a single error, the line
+that parks its group with an illegal opcode included. The count clears at a
+start and at a soft reset, and holds at 0xFFFF. test=sec_park, run as
+test=secded_park, parks each group on such a line.
+
+16.3 scan_en in shift
+---------------------
+
+The shift constraints of the three parts (``constraints/release_1_4`` and
+``constraints/release_2_2``, the latter shared by 2.2 and 3.2) take scan_en
+among the tester inputs, with 18 ns of input delay at most and 0 ns at least
+against clk. The path from the pad to the SE pins of about 4,900 scan flops
+and the SCE pins of the clock gates has 22 ns less the 0.35 ns of setup
+uncertainty. Its hold at the fast corner fell short by about the clock
+insertion, 0.6 to 0.8 ns after the tree. Delay cells
+(sg13g2_dlygate4sd3_1) right after the scan_en pad meet it with the hold
+margin of 0.1 ns ahead of hold repair, since each delays the whole tree,
+and the stage reports the slack before and after them
+(``reports/cts_scan_en_hold.txt``).
+
+16.4 Layout
+-----------
+
+Each part takes the stages and settings of the die that it replaces, with
+a file of its own read last (``flow/settings_1_4.tcl``, ``settings_2_2.tcl``
+and ``settings_3_2.tcl``). Repair sees the new shift mode. The cell density
+under the upright TopMetal1 straps is held to 25 %, and to 20 % on the
+1024-line part, in the middle band, since their via stacks to the rails take
+the tracks below them. The 87.5 MHz die carries the spare clusters of the
+100 MHz grade, and the limits of the test_mode net, which case analysis
+holds constant in every mode, are repaired with the case lifted. The supply
+straps are drawn on the routed die by the strap stages of section 7.4, and
+a signal net that crosses a strap is routed again with every other net held.
+

@@ -256,6 +256,17 @@ drc_extra_r22: r22_straps
 drc_extra_r32: r32_straps
 	$(r32_straps_make) drc_extra
 
+# The flow through global placement with the floorplan and constraint
+# checks, on each part
+.PHONY: r14_ci r22_ci r32_ci
+
+r14_ci: r14_src
+	$(r14_make) ci
+r22_ci: r22_src
+	$(r22_make) ci
+r32_ci: r32_src
+	$(r32_make) ci
+
 # The equivalence proof of each part's placed netlist
 r14_equiv: r14_src
 	$(r14_make) equiv

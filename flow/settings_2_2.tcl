@@ -21,6 +21,13 @@ set repair_modes {
   shift   constraints/release_2_2/shift.sdc
 }
 
+# With the tree balanced to 0.3 ns, as on the 2.0 die, the routed die's
+# skew came out at 0.688 ns: group 1's line_raw registers stood 0.21 ns
+# above the mean that group 3's SRAM leads by 0.477 ns. The lead and the
+# spread of every other sink share the 0.6 ns, so the tree is balanced to
+# 0.2 ns.
+set cts_max_skew        0.2
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
