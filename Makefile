@@ -786,7 +786,7 @@ eco12_checks: eco12
 SIGNOFF_CORES ?= 5
 
 signoff:
-	$(MAKE) --no-print-directory $(BUILD)/final.def
+	$(MAKE) --no-print-directory $(BUILD)/final.odb
 	$(MAKE) --no-print-directory relayout_src
 	$(MAKE) --no-print-directory -j 3 r14_straps r22_straps r32_straps
 	$(MAKE) --no-print-directory -j 3 -k signoff_1_4 signoff_2_2 signoff_3_2 \

@@ -187,8 +187,9 @@ foreach chain $chains {
 # ----------------------------------------------------------------------------
 
 # The router's repair drives scan_en through inverter pairs as well as
-# buffers, so an even number of inverters is accepted. Any other cell, or
-# one with a second input, would let another net than scan_en set SCE.
+# buffers and delay cells, so an even number of inverters is accepted. Any
+# other cell, or one with a second input, would let another net than
+# scan_en set SCE.
 if {[catch {pad_of_port $block scan_en} enable_pad]} {
   cannot_check $enable_pad
 }
@@ -217,7 +218,7 @@ foreach chain $chains {
         lappend inputs $iterm
       }
     }
-    if {[string match sg13g2_buf_* $master]} {
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       incr buffers($chain)
     } elseif {[string match sg13g2_inv_* $master]} {
       incr inverters($chain)

@@ -61,11 +61,11 @@ set_input_delay -clock rclk_e -min 0.0 $east_sample
 # inside the returned clock. With scan_en held at 0, as above, no scan flop
 # takes SCD, so the paths from the sample pins to SCD pins capture nothing
 # in this mode and are false. The SCE pins of those flops are driven from
-# the scan_en pin through buffers and pairs of inverters alone, so no other
-# net can make them take SCD (scripts/scan_in_proof.tcl shows both on the
-# layout). The D pins keep their timing, and the sample pins stay inputs
-# timed against their returned clocks. Before the scan flops are swapped in
-# there are no SCD pins.
+# the scan_en pin through buffers, delay cells and pairs of inverters
+# alone, so no other net can make them take SCD (scripts/scan_in_proof.tcl
+# shows both on the layout). The D pins keep their timing, and the sample
+# pins stay inputs timed against their returned clocks. Before the scan
+# flops are swapped in there are no SCD pins.
 set scan_in_pins [get_pins -quiet {u_core.u_sample_?.capture_q*/SCD}]
 if {[llength $scan_in_pins] > 0} {
   set_false_path -through [get_pins {u_pad_sample_g*.u_cell/p2c}] -to $scan_in_pins
