@@ -803,3 +803,53 @@ its part's locked limits, holds the layout to the released die under
 with no cell added, removed, resized or moved, and takes the released
 part's netlist as its synthesis netlist. The hand-off views of each die are
 written by its project checks into its build folder's ``views``.
+
+15 Releases 1.4, 2.2 and 3.2
+============================
+
+Releases 1.4, 2.2 and 3.2 replace releases 1.3, 2.1 and 3.1 as the
+87.5 MHz die, the 100 MHz grade and the 1024-line part (design
+specification, section 16). The pads, pins, pin order, outline, package,
+card, supplies, clocks and board timing are those of the release that each
+replaces, and so are the supply straps of section 14 and the bonding that
+they assume. Each die is laid out anew, so its GDS, netlist, abstract,
+parasitics and timing models are new, and the hand-off views of each are
+written by ``make views`` with ``CHECK_BUILD`` set to its build's
+``straps/`` folder, which ``make signoff`` runs.
+
+Two rules of the interface specification now hold on every part. A start
+takes the groups of the run mask held in one cycle, the old mask or the
+new one, whatever the edge of a CONTROL write around it (interface
+specification, section 9.2), and SEC_COUNT counts the corrected line that
+parks a group with an illegal opcode (section 3.6). A test program that
+relied on either fault must be corrected.
+
+scan_en is timed in shift as the tester input that section 6 describes,
+with 18 ns of delay against clk, so the scan sequence is unchanged.
+
+The builds and checks of the three parts are listed in the following
+table.
+
++----------------------------+--------------------------------------------------+------------------------------------+
+| Target                     | Work                                             | Results                            |
++============================+==================================================+====================================+
+| make r14_straps,           | the part's patched sources, the flow's stages,   | ``build/ixworth_seq_r14`` (r22,    |
+| r22_straps, r32_straps     | the supply straps, finish and GDS                | r32), straps in ``straps/``        |
++----------------------------+--------------------------------------------------+------------------------------------+
+| make signoff_1_4,          | the die, its whole sign-off and every project    | ``build/signoff/r14`` (r22, r32),  |
+| signoff_2_2, signoff_3_2   | check, with the supply source check and the fill | ``build/r14`` (r22, r32)           |
+|                            | comparison                                       |                                    |
++----------------------------+--------------------------------------------------+------------------------------------+
+| make drc_extra_r14,        | the kit's extra DRC rules on the die's GDS, in a | ``build/r14/drc_extra`` (r22, r32) |
+| drc_extra_r22,             | run of its own                                   |                                    |
+| drc_extra_r32              |                                                  |                                    |
++----------------------------+--------------------------------------------------+------------------------------------+
+| make signoff               | the 1.0 die, the three parts side by side, and   | all of the above                   |
+|                            | the three sign-offs side by side with their      |                                    |
+|                            | project checks                                   |                                    |
++----------------------------+--------------------------------------------------+------------------------------------+
+
+The sign-off configurations are ``signoff/ixworth_seq_r14.toml``,
+``ixworth_seq_r22.toml`` and ``ixworth_seq_r32.toml``, with the locked
+limits of each part.
+
