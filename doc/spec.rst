@@ -1724,9 +1724,14 @@ a file of its own read last (``flow/settings_1_4.tcl``, ``settings_2_2.tcl``
 and ``settings_3_2.tcl``). Repair sees the new shift mode. The cell density
 under the upright TopMetal1 straps is held to 25 %, and to 20 % on the
 1024-line part, in the middle band, since their via stacks to the rails take
-the tracks below them. The 87.5 MHz die carries the spare clusters of the
-100 MHz grade, and the limits of the test_mode net, which case analysis
-holds constant in every mode, are repaired with the case lifted. The supply
+the tracks below them. The tree of the 100 MHz die is balanced to 0.2 ns,
+so that the SRAM clock lead of section 14.3 and the spread of every other
+sink stay within the 0.6 ns skew target. The 87.5 MHz die carries the spare
+clusters of the 100 MHz grade, and the limits of the test_mode net, which
+case analysis holds constant in every mode, are repaired with the case
+lifted. On 2.2 and 3.2 the scan_en delay cells stand on every SCE path of
+the chains' first flops, and the scan-in proof of section 14.4 counts them
+as buffers, since each has one input and does not invert. The supply
 straps are drawn on the routed die by the strap stages of section 7.4, and
 a signal net that crosses a strap is routed again with every other net held.
 
