@@ -135,3 +135,54 @@ ixworth_seq_eco31,setup_slack_ns,1.21794
 ixworth_seq_eco31,synth_cells,17585
 ixworth_seq_eco31,timed_endpoints,38918
 ixworth_seq_eco31,wire_length_um,2.40799e+06
+ixworth_seq_r14,bench_match_wait_cycles,5
+ixworth_seq_r14,bench_power_from_ns,509569
+ixworth_seq_r14,bench_power_to_ns,514140
+ixworth_seq_r14,bench_vectors_per_group_cycle,1
+ixworth_seq_r14,cell_area_um2,520595
+ixworth_seq_r14,core_area_um2,5.2284e+06
+ixworth_seq_r14,die_area_um2,9.09626e+06
+ixworth_seq_r14,excepted_endpoints,2812
+ixworth_seq_r14,exceptions,20
+ixworth_seq_r14,hold_slack_ns,0.127282
+ixworth_seq_r14,max_delays_ns,11.428
+ixworth_seq_r14,period_ns,11.428
+ixworth_seq_r14,power_mw,167.489
+ixworth_seq_r14,setup_slack_ns,1.1784
+ixworth_seq_r14,synth_cells,17680
+ixworth_seq_r14,timed_endpoints,44570
+ixworth_seq_r14,wire_length_um,2.60892e+06
+ixworth_seq_r22,bench_match_wait_cycles,5
+ixworth_seq_r22,bench_power_from_ns,509315
+ixworth_seq_r22,bench_power_to_ns,513315
+ixworth_seq_r22,bench_vectors_per_group_cycle,1
+ixworth_seq_r22,cell_area_um2,518986
+ixworth_seq_r22,core_area_um2,5.2284e+06
+ixworth_seq_r22,die_area_um2,9.09626e+06
+ixworth_seq_r22,excepted_endpoints,2792
+ixworth_seq_r22,exceptions,21
+ixworth_seq_r22,hold_slack_ns,0.130237
+ixworth_seq_r22,max_delays_ns,10
+ixworth_seq_r22,period_ns,10
+ixworth_seq_r22,power_mw,192.762
+ixworth_seq_r22,setup_slack_ns,0.149632
+ixworth_seq_r22,synth_cells,17644
+ixworth_seq_r22,timed_endpoints,44542
+ixworth_seq_r22,wire_length_um,2.57385e+06
+ixworth_seq_r32,bench_match_wait_cycles,5
+ixworth_seq_r32,bench_power_from_ns,509315
+ixworth_seq_r32,bench_power_to_ns,513315
+ixworth_seq_r32,bench_vectors_per_group_cycle,1
+ixworth_seq_r32,cell_area_um2,515841
+ixworth_seq_r32,core_area_um2,3.48397e+06
+ixworth_seq_r32,die_area_um2,6.73922e+06
+ixworth_seq_r32,excepted_endpoints,2808
+ixworth_seq_r32,exceptions,21
+ixworth_seq_r32,hold_slack_ns,0.116624
+ixworth_seq_r32,max_delays_ns,10
+ixworth_seq_r32,period_ns,10
+ixworth_seq_r32,power_mw,179.078
+ixworth_seq_r32,setup_slack_ns,1.35263
+ixworth_seq_r32,synth_cells,17639
+ixworth_seq_r32,timed_endpoints,44249
+ixworth_seq_r32,wire_length_um,2.37594e+06
