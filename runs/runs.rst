@@ -189,3 +189,10 @@ is ``ixworth_seq_eco13_straps.png``. The 1024-line part's runs are
 recorded in ``part_1k.rst``. Its last run is
 the one that ``make part_1k`` builds, drawn in ``ixworth_seq_1k_place.png``,
 ``ixworth_seq_1k_final.png`` and ``ixworth_seq_1k_congestion.png``.
+
+The layout runs of releases 1.4, 2.2 and 3.2, each part laid out anew, are
+recorded in ``relayout.rst``, with the first global route of every run.
+Their last runs are those that ``make r14``, ``r22`` and ``r32`` build,
+drawn in ``ixworth_seq_r14_place.png``, ``_final.png`` and
+``_congestion.png`` (and r22, r32); their release runs are recorded in
+``release_1_4.rst``.
