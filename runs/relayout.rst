@@ -21,7 +21,12 @@ executed in the cycle ending at edge m = a-2 therefore started only the
 groups in both masks. The mend (``eco/rtl_1_4.patch``) registers run_mask
 every cycle (run_mask_q) and uses that copy for the pulse and for the
 fire_q term of the gate request, so the pulse and the gate of edge a take
-the same mask.
+the same mask. The other terms of the groups' gate requests were read for
+the same fault: start, running, draining, command_soft_reset and soft_busy
+in sync_unit, access_request in spi_regs, whose group register is loaded at
+the same edge, and the BIST enable in clk_rst each open the gate from the
+same register as the action that they carry, so run_mask was the one value
+taken in two cycles.
 
 SEC_COUNT counted on ``emit && first_decode && parity_error``, and emit
 excludes a line with an error, so a corrected line that then parked its
