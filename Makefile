@@ -232,6 +232,10 @@ include scripts/cell_kinds/cell_kinds.mk
 # 1024-line part
 include scripts/fill_compare/fill_compare.mk
 
+# The kit's seal ring rules on the whole die and on its corners cut out,
+# against the kit's seal ring alone
+include scripts/seal_ring/seal_ring.mk
+
 # Releases 1.3, 2.1 and 3.1, a strap from every core supply pad to the core
 # ring, as a metal-only change on the 1.2, 2.0 and 3.0 dies
 include eco/straps.mk

@@ -204,7 +204,7 @@ r32_check_%:
 	$(r32_straps_make) $*
 
 # Every project check on each die with its straps
-RELAYOUT_CHECKS = $(PROJECT_CHECKS) supply_sources fill_compare
+RELAYOUT_CHECKS = $(PROJECT_CHECKS) supply_sources fill_compare seal_ring
 
 r14_checks: r14_straps
 	status=0; \

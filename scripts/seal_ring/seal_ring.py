@@ -1,0 +1,206 @@
+# ============================================================================
+# seal_ring.py    the kit's seal ring rules on the whole die and on cut-outs
+# ============================================================================
+#
+# python3 scripts/seal_ring/seal_ring.py cut GDS SIZE OUT_DIR
+#     Writes OUT_DIR/ll.gds, lr.gds, ul.gds and ur.gds: the four corners of
+#     the die, SIZE um square, each flattened into a top cell of its own.
+# python3 scripts/seal_ring/seal_ring.py gap GDS X0 Y0 X1 Y1 OUT
+#     A copy of GDS with the Passiv (9/0) inside the box removed: a break in
+#     the Passiv ring, for the bad case.
+# python3 scripts/seal_ring/seal_ring.py whole LABEL LYRDB
+#     The report of the kit's sealring table on the whole die: every rule of
+#     the table is in it, and none has a marker.
+# python3 scripts/seal_ring/seal_ring.py cuts LABEL DIE_DIR RING_DIR
+#     The reports of the sealring table on the die's corner cuts against
+#     those on the same cuts of the kit's seal ring alone: each cut's Seal.n
+#     markers are the same polygons.
+#
+# Needs the klayout Python module. Exit 0 with SEAL RING PASS or
+# SEAL RING CUTS PASS, 1 with ... FAIL; a report that is missing, unreadable
+# or lacks the Seal.n rule fails as "cannot check".
+
+import os
+import sys
+
+import klayout.db as db
+import klayout.rdb as rdb
+
+CORNERS = ("ll", "lr", "ul", "ur")
+PASSIV = (9, 0)
+# The rules of the kit's sealring table that a run without the precheck
+# switch writes; Seal.n is the one that wants an unbroken Passiv ring.
+SEAL_RULES = ("Seal.l", "Seal.n", "Seal.k", "Seal.m")
+
+
+class CannotCheck(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+
+def read_die(path):
+    if not os.path.isfile(path):
+        raise CannotCheck(f"no GDS {path}")
+    layout = db.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise CannotCheck(f"{path} has {len(tops)} top cells")
+    return layout, tops[0]
+
+
+def cut(path, size, out_dir):
+    layout, top = read_die(path)
+    die = top.bbox()
+    edge = int(round(float(size) / layout.dbu))
+    boxes = {
+        "ll": db.Box(die.left, die.bottom, die.left + edge, die.bottom + edge),
+        "lr": db.Box(die.right - edge, die.bottom, die.right, die.bottom + edge),
+        "ul": db.Box(die.left, die.top - edge, die.left + edge, die.top),
+        "ur": db.Box(die.right - edge, die.top - edge, die.right, die.top),
+    }
+    os.makedirs(out_dir, exist_ok=True)
+    for name in CORNERS:
+        index = layout.clip(top.cell_index(), boxes[name])
+        cell = layout.cell(index)
+        cell.name = f"{top.name}_{name}"
+        cell.flatten(True)
+        options = db.SaveLayoutOptions()
+        options.add_cell(index)
+        options.write_context_info = False
+        out = os.path.join(out_dir, f"{name}.gds")
+        layout.write(out, options)
+        box = boxes[name].to_dtype(layout.dbu)
+        print(f"cut {name}: {out} ({box.left:.1f}, {box.bottom:.1f}) to ({box.right:.1f}, {box.top:.1f}) um")
+
+
+def gap(path, x0, y0, x1, y1, out):
+    """The seal ring's Passiv lies in the die's top cell: cut the box out of it."""
+    layout, top = read_die(path)
+    layer = layout.find_layer(*PASSIV)
+    if layer is None:
+        raise CannotCheck(f"{path} has no Passiv {PASSIV[0]}/{PASSIV[1]}")
+    box = db.DBox(float(x0), float(y0), float(x1), float(y1)).to_itype(layout.dbu)
+    shapes = top.shapes(layer)
+    passiv = db.Region(shapes)
+    before = passiv.area()
+    passiv -= db.Region(box)
+    removed = (before - passiv.area()) * layout.dbu * layout.dbu
+    if removed <= 0:
+        raise CannotCheck(f"no Passiv of the top cell inside {box.to_dtype(layout.dbu)}")
+    shapes.clear()
+    shapes.insert(passiv)
+    options = db.SaveLayoutOptions()
+    options.write_context_info = False
+    layout.write(out, options)
+    print(f"gap: {out} with {removed:.2f} um2 of Passiv removed inside {box.to_dtype(layout.dbu)}")
+
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+def read_report(path):
+    """Marker polygons of each rule in a KLayout report database."""
+    if not os.path.isfile(path):
+        raise CannotCheck(f"no report {path}")
+    report = rdb.ReportDatabase("")
+    try:
+        report.load(path)
+    except Exception as error:  # a report that cannot be read stops the check
+        raise CannotCheck(f"{path} cannot be read: {error}")
+    rules = {}
+    for category in report.each_category():
+        markers = []
+        for item in report.each_item_per_category(category.rdb_id()):
+            for value in item.each_value():
+                if value.is_polygon():
+                    markers.append(str(value.polygon()))
+                elif value.is_edge_pair():
+                    markers.append(str(value.edge_pair()))
+                elif value.is_box():
+                    markers.append(str(value.box()))
+                else:
+                    markers.append(str(value))
+        rules[category.name()] = markers
+    if "Seal.n" not in rules:
+        raise CannotCheck(f"{path} has no Seal.n rule: the sealring table did not run")
+    return rules
+
+
+def whole(label, path):
+    rules = read_report(path)
+    missing = [rule for rule in SEAL_RULES if rule not in rules]
+    if missing:
+        raise CannotCheck(f"{path} lacks {', '.join(missing)}")
+    broken = {rule: len(markers) for rule, markers in rules.items() if markers}
+    for rule in sorted(rules):
+        print(f"{rule:<20} {len(rules[rule])}")
+    if broken:
+        listed = ", ".join(f"{rule} {count}" for rule, count in sorted(broken.items()))
+        print(f"SEAL RING FAIL: {label}: the kit's sealring table on the whole die has markers: {listed}")
+        return 1
+    print(f"SEAL RING PASS: {label}: the kit's sealring table on the whole die, "
+          f"{len(rules)} rules, no marker (Seal.n included)")
+    return 0
+
+
+def cuts(label, die_dir, ring_dir):
+    status = 0
+    total = 0
+    for name in CORNERS:
+        die = read_report(os.path.join(die_dir, f"{name}.lyrdb"))
+        ring = read_report(os.path.join(ring_dir, f"{name}.lyrdb"))
+        die_seal = sorted(die["Seal.n"])
+        ring_seal = sorted(ring["Seal.n"])
+        total += len(die_seal)
+        others = ", ".join(f"{rule} {len(markers)}" for rule, markers in sorted(die.items())
+                           if markers and rule != "Seal.n") or "none"
+        if not die_seal:
+            print(f"cut {name}: the die has no Seal.n marker in the cut, the ring alone {len(ring_seal)}")
+        if die_seal == ring_seal:
+            print(f"cut {name}: Seal.n {len(die_seal)} markers, the same as the kit's ring alone; "
+                  f"other rules in the cut: {others}")
+        else:
+            status = 1
+            extra = sorted(set(die_seal) - set(ring_seal))
+            lacking = sorted(set(ring_seal) - set(die_seal))
+            print(f"cut {name}: Seal.n {len(die_seal)} markers against {len(ring_seal)} of the ring alone; "
+                  f"only in the die: {extra[:4]}; only in the ring: {lacking[:4]}")
+    if status:
+        print(f"SEAL RING CUTS FAIL: {label}: the die's corner cuts have Seal.n markers that the kit's ring alone has not")
+    else:
+        print(f"SEAL RING CUTS PASS: {label}: the {total} Seal.n markers of the four corner cuts are those of the "
+              f"kit's seal ring alone cut the same way: the cut breaks the Passiv ring")
+    return status
+
+
+def main(argv):
+    if len(argv) < 2:
+        print(__doc__ if __doc__ else "seal_ring.py cut|gap|whole|cuts ...")
+        return 2
+    command = argv[1]
+    try:
+        if command == "cut" and len(argv) == 5:
+            cut(argv[2], argv[3], argv[4])
+            return 0
+        if command == "gap" and len(argv) == 8:
+            gap(argv[2], *argv[3:7], argv[7])
+            return 0
+        if command == "whole" and len(argv) == 4:
+            return whole(argv[2], argv[3])
+        if command == "cuts" and len(argv) == 5:
+            return cuts(argv[2], argv[3], argv[4])
+    except CannotCheck as reason:
+        verdict = "SEAL RING CUTS" if command == "cuts" else "SEAL RING"
+        print(f"{verdict} FAIL: cannot check, {reason}")
+        return 1
+    print(f"seal_ring.py: unknown command or arguments: {' '.join(argv[1:])}")
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
