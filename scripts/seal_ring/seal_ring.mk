@@ -83,3 +83,24 @@ seal_ring_bad: seal_ring
 	! python3 $(SEAL_CHECK) whole passiv $(SEAL_BAD_DIR)/passiv.lyrdb > $(SEAL_BAD_DIR)/passiv.txt
 	grep "^SEAL RING FAIL: cannot check, .* has no Seal.n rule: the sealring table did not run" \
 	  $(SEAL_BAD_DIR)/passiv.txt
+
+# ----------------------------------------------------------------------------
+# The kit's full decks on two corner cuts, as a record
+# ----------------------------------------------------------------------------
+
+# Every table of the kit's DRC script, main and extra rules, on the
+# lower-left and lower-right cuts that seal_ring writes, and their markers
+# by kind: the whole cut (a density judged over the cut), on the cut's
+# edge, or clear of it. It prints no verdict and is not among the checks.
+SEAL_DECKS_DIR := $(SEAL_DIR)/full_decks
+
+.PHONY: seal_ring_decks
+
+seal_ring_decks: seal_ring
+	for corner in ll lr; do \
+	  rm -rf $(SEAL_DECKS_DIR)/$$corner && mkdir -p $(SEAL_DECKS_DIR)/$$corner; \
+	  run=0; python3 $(SEAL_KIT_DRC) --path=$(SEAL_DIR)/die_cuts/$$corner.gds --run_dir=$(SEAL_DECKS_DIR)/$$corner \
+	    --mp=2 --density_thr=2 > $(SEAL_DECKS_DIR)/$$corner.log 2>&1 || run=$$?; \
+	  echo "exit status $$run" >> $(SEAL_DECKS_DIR)/$$corner.log; \
+	done
+	python3 $(SEAL_CHECK) decks $(IMAGE_NAME) $(SEAL_DIR)/die_cuts $(SEAL_DECKS_DIR) | tee $(SEAL_DECKS_DIR)/decks.txt

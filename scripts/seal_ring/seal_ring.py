@@ -15,6 +15,11 @@
 #     The reports of the sealring table on the die's corner cuts against
 #     those on the same cuts of the kit's seal ring alone: each cut's Seal.n
 #     markers are the same polygons.
+# python3 scripts/seal_ring/seal_ring.py decks LABEL CUT_DIR REPORT_DIR
+#     The markers of the kit's full decks on the lower-left and lower-right
+#     cuts, each rule's counted as the whole cut (a density judged over the
+#     cut), touching the cut's edge, or clear of it. A record, with no
+#     verdict; a missing report stops it.
 #
 # Needs the klayout Python module. Exit 0 with SEAL RING PASS or
 # SEAL RING CUTS PASS, 1 with ... FAIL; a report that is missing, unreadable
@@ -178,6 +183,47 @@ def cuts(label, die_dir, ring_dir):
     return status
 
 
+def decks(label, cut_dir, report_dir):
+    """Markers of the kit's full decks on the lower corner cuts, by kind."""
+    for name in ("ll", "lr"):
+        layout, top = read_die(os.path.join(cut_dir, f"{name}.gds"))
+        box = top.dbbox()
+        reports = sorted(f for f in os.listdir(os.path.join(report_dir, name)) if f.endswith("_full.lyrdb")) \
+            if os.path.isdir(os.path.join(report_dir, name)) else []
+        if len(reports) != 1:
+            raise CannotCheck(f"{len(reports)} reports of the full decks in {os.path.join(report_dir, name)}")
+        report = rdb.ReportDatabase("")
+        report.load(os.path.join(report_dir, name, reports[0]))
+        lines = []
+        for category in report.each_category():
+            if not category.num_items():
+                continue
+            counts = {"window": 0, "cut edge": 0, "clear of the cut's edges": 0}
+            for item in report.each_item_per_category(category.rdb_id()):
+                for value in item.each_value():
+                    if value.is_polygon():
+                        bbox = value.polygon().bbox()
+                    elif value.is_edge_pair():
+                        bbox = value.edge_pair().bbox()
+                    elif value.is_box():
+                        bbox = value.box()
+                    else:
+                        continue
+                    if bbox == box:
+                        counts["window"] += 1
+                    elif (bbox.left <= box.left + 0.01 or bbox.right >= box.right - 0.01
+                          or bbox.bottom <= box.bottom + 0.01 or bbox.top >= box.top - 0.01):
+                        counts["cut edge"] += 1
+                    else:
+                        counts["clear of the cut's edges"] += 1
+            kinds = ", ".join(f"{kind} {count}" for kind, count in counts.items() if count)
+            lines.append(f"  {category.name():<12} {category.num_items():>3}: {kinds}")
+        print(f"{label} {name} cut ({box.left:.1f}, {box.bottom:.1f}) to ({box.right:.1f}, {box.top:.1f}) um: "
+              f"{len(lines)} rules with markers")
+        print("\n".join(lines))
+    return 0
+
+
 def main(argv):
     if len(argv) < 2:
         print(__doc__ if __doc__ else "seal_ring.py cut|gap|whole|cuts ...")
@@ -194,8 +240,10 @@ def main(argv):
             return whole(argv[2], argv[3])
         if command == "cuts" and len(argv) == 5:
             return cuts(argv[2], argv[3], argv[4])
+        if command == "decks" and len(argv) == 5:
+            return decks(argv[2], argv[3], argv[4])
     except CannotCheck as reason:
-        verdict = "SEAL RING CUTS" if command == "cuts" else "SEAL RING"
+        verdict = {"cuts": "SEAL RING CUTS", "decks": "SEAL RING DECKS"}.get(command, "SEAL RING")
         print(f"{verdict} FAIL: cannot check, {reason}")
         return 1
     print(f"seal_ring.py: unknown command or arguments: {' '.join(argv[1:])}")
