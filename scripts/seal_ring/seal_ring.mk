@@ -104,3 +104,11 @@ seal_ring_decks: seal_ring
 	  echo "exit status $$run" >> $(SEAL_DECKS_DIR)/$$corner.log; \
 	done
 	python3 $(SEAL_CHECK) decks $(IMAGE_NAME) $(SEAL_DIR)/die_cuts $(SEAL_DECKS_DIR) | tee $(SEAL_DECKS_DIR)/decks.txt
+
+# EdgeSeal and Passiv of the die against the kit's seal ring alone, as a
+# record with no verdict.
+.PHONY: seal_ring_layers
+
+seal_ring_layers: $(SEAL_GDS) $(SEAL_RING_ALONE)
+	@mkdir -p $(SEAL_DIR)
+	python3 $(SEAL_CHECK) layers $(IMAGE_NAME) $(SEAL_GDS) $(SEAL_RING_ALONE) | tee $(SEAL_DIR)/layers.txt

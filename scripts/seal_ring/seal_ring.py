@@ -20,6 +20,9 @@
 #     cuts, each rule's counted as the whole cut (a density judged over the
 #     cut), touching the cut's edge, or clear of it. A record, with no
 #     verdict; a missing report stops it.
+# python3 scripts/seal_ring/seal_ring.py layers LABEL GDS RING_GDS
+#     EdgeSeal and Passiv of the die, merged, against the kit's seal ring
+#     alone: a record with no verdict.
 #
 # Needs the klayout Python module. Exit 0 with SEAL RING PASS or
 # SEAL RING CUTS PASS, 1 with ... FAIL; a report that is missing, unreadable
@@ -224,6 +227,29 @@ def decks(label, cut_dir, report_dir):
     return 0
 
 
+def layers(label, die_path, ring_path):
+    """EdgeSeal and Passiv of the die, merged, against the kit's ring alone."""
+    die_layout, die_top = read_die(die_path)
+    ring_layout, ring_top = read_die(ring_path)
+    dbu = die_layout.dbu
+    for name, (layer, datatype) in (("EdgeSeal", (39, 0)), ("Passiv", PASSIV)):
+        regions = []
+        for layout, top in ((die_layout, die_top), (ring_layout, ring_top)):
+            index = layout.find_layer(layer, datatype)
+            if index is None:
+                raise CannotCheck(f"no {name} {layer}/{datatype} in {layout.top_cell().name}")
+            regions.append(db.Region(top.begin_shapes_rec(index)).merged())
+        die, ring = regions
+        extra = die - ring
+        lacking = ring - die
+        print(f"{label} {name} {layer}/{datatype}: die {die.count()} polygons, ring alone {ring.count()}; "
+              f"the ring's shapes all in the die: {'yes' if lacking.is_empty() else 'no'}; "
+              f"die's own {extra.count()} polygons, {extra.area() * dbu * dbu:.1f} um2"
+              + (", within ({0.left:.1f}, {0.bottom:.1f}) to ({0.right:.1f}, {0.top:.1f}) um".format(
+                  extra.bbox().to_dtype(dbu)) if not extra.is_empty() else ""))
+    return 0
+
+
 def main(argv):
     if len(argv) < 2:
         print(__doc__ if __doc__ else "seal_ring.py cut|gap|whole|cuts ...")
@@ -242,6 +268,8 @@ def main(argv):
             return cuts(argv[2], argv[3], argv[4])
         if command == "decks" and len(argv) == 5:
             return decks(argv[2], argv[3], argv[4])
+        if command == "layers" and len(argv) == 5:
+            return layers(argv[2], argv[3], argv[4])
     except CannotCheck as reason:
         verdict = {"cuts": "SEAL RING CUTS", "decks": "SEAL RING DECKS"}.get(command, "SEAL RING")
         print(f"{verdict} FAIL: cannot check, {reason}")
