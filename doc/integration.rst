@@ -837,8 +837,12 @@ table.
 | r22_straps, r32_straps     | the supply straps, finish and GDS                | r32), straps in ``straps/``        |
 +----------------------------+--------------------------------------------------+------------------------------------+
 | make signoff_1_4,          | the die, its whole sign-off and every project    | ``build/signoff/r14`` (r22, r32),  |
-| signoff_2_2, signoff_3_2   | check, with the supply source check and the fill | ``build/r14`` (r22, r32)           |
-|                            | comparison                                       |                                    |
+| signoff_2_2, signoff_3_2   | check, with the supply source check, the fill    | ``build/r14`` (r22, r32)           |
+|                            | comparison and the seal ring check               |                                    |
++----------------------------+--------------------------------------------------+------------------------------------+
+| make r14_check_seal_ring,  | the kit's sealring table on the whole GDS, and   | ``build/r14/seal_ring`` (r22, r32) |
+| r22_check_seal_ring,       | on its four corners cut out against the same     |                                    |
+| r32_check_seal_ring        | cuts of the kit's seal ring alone                |                                    |
 +----------------------------+--------------------------------------------------+------------------------------------+
 | make drc_extra_r14,        | the kit's extra DRC rules on the die's GDS, in a | ``build/r14/drc_extra`` (r22, r32) |
 | drc_extra_r22,             | run of its own                                   |                                    |
@@ -852,4 +856,14 @@ table.
 The sign-off configurations are ``signoff/ixworth_seq_r14.toml``,
 ``ixworth_seq_r22.toml`` and ``ixworth_seq_r32.toml``, with the locked
 limits of each part.
+
+The kit's DRC deck judges some rules over the whole layout it is given:
+Seal.n wants the EdgeSeal ring inside a closed Passiv ring, and the global
+density rules take the layout's area. A DRC run on an area cut out of the
+die's GDS breaks the Passiv ring, so Seal.n marks the seal ring's EdgeSeal
+shapes in the cut, the corner steps among them, and the densities are
+those of the cut; the kit's seal ring alone, cut the same way, carries the
+same Seal.n markers. Judge these rules on the whole GDS, as the sign-off
+and ``make seal_ring`` do; on the whole GDS of each part, Seal.n has no
+marker (``runs/seal_ring.rst``).
 

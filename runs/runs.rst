@@ -196,3 +196,6 @@ Their last runs are those that ``make r14``, ``r22`` and ``r32`` build,
 drawn in ``ixworth_seq_r14_place.png``, ``_final.png`` and
 ``_congestion.png`` (and r22, r32); their release runs are recorded in
 ``release_1_4.rst``.
+The kit's seal ring rule Seal.n on the whole GDS of the three parts and
+on corners cut out of them, with the check that now runs it, is recorded
+in ``seal_ring.rst``; no layout was changed.
