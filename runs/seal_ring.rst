@@ -166,6 +166,11 @@ passed``, and every project check of the three parts passed, with SEAL
 RING PASS and SEAL RING CUTS PASS on each. Its final DEFs carry the sums
 of section 3.
 
+``.ci/run``, run with an empty environment but PATH and with HOME set to a
+folder that does not exist, in a clean clone of ``19262f1``, passed 28 of
+28 targets in 453 s; CI does not run the seal ring check, which needs the
+finished dies.
+
 5 Result
 ========
 
